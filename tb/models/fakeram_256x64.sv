@@ -1,0 +1,22 @@
+// Behavioural model of the single-port 256x64 covariance bank macro.
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [0:255];
+
+  // A write also returns the old word, as the macro's read-first port does.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
