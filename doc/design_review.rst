@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it. Each finding below was shown with a failing case, and the plan was
+changed as stated. A second reading of the plan added the cases R-1 to R-5.
+The last column names the testbench run (``+test=NAME`` of the top-level
+testbench), model test or flow run that covers the finding.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-1
+     - The unit table summed to about 85,000 cells without wrappers. The
+       projection needs one general rotation per entry read plus about 300
+       real adds a cycle, a lane with six multipliers and two 54-bit LOG2
+       units is about 16,000 cells, and the Gram registers need hold
+       muxes without an enable flop. Four lanes come to about 115,000, near
+       what sign-off fits.
+     - high
+     - One general rotation per entry with quarter-turn variants for l'.
+       Projection rate follows LANES. Both Gram registers clock-gated. The
+       first synthesis counts LANES = 4 and 2 and sets LANES.
+     - First synthesis count, runs/synth_count.rst
+   * - DR-2
+     - A full-scale beam-aligned channel (every \|R_ij\| = 32,767) overflows
+       20-bit Gram terms (H reaches 1,048,544 before rounding effects).
+     - medium
+     - Gram terms are 22 bits signed, and every width is asserted by the
+       model (see Numeric formats).
+     - Model test of the full-scale channel; ``+test=fullscale_ties``
+   * - DR-3
+     - The kit's macro Liberty charges 1.345 pJ a clock edge, about 4 mW a
+       bank, so IR analysis would see about 166 mW of macro power against
+       the specified 46.5 mW.
+     - medium
+     - Power and IR read run-time copies of the macro views without their
+       power groups, so each macro carries exactly its specified power.
+     - Power run of the sign-off (power/instances.tsv)
+   * - DR-4
+     - TDO launches on the falling edge of tck. Against the next rising edge
+       with a 10 ns output delay, slack is about -0.85 ns in every mode.
+     - medium
+     - TDO and tdo_en output delays are given against the falling edge of
+       tck.
+     - tap-mode timing at SS and FF
+   * - DR-5
+     - A toggle BIST start fires again after a core or TAP reset alone, and
+       a BIST started during a search turns March data into a report.
+     - high
+     - TAP flops reset asynchronously from trst_n. The BIST start is a
+       four-phase level request, accepted only while the search is idle and
+       only after the request was seen low. cov_ready is low while BIST
+       runs, and BIST clears the report count.
+     - ``+test=mbist``, ``+test=reset_core``, ``+test=reset_tap``
+   * - DR-6
+     - A core reset alone moves the Gray report count to zero in one edge,
+       and an AHB reset inside the configuration handshake can hand the core
+       a mix of old and reset bits.
+     - high
+     - A synchronized core-in-reset flag clears the AHB copy of the count.
+       The configuration flops are not reset and are loaded only while the
+       handshake is idle, and the core takes a whole set between requests.
+     - ``+test=reset_core``, ``+test=reset_ahb``
+   * - DR-7
+     - With synchronous reset and clock gates, a gate whose enable starts at
+       0 gives its flops no edge during reset, and a stale candidate can
+       become the report.
+     - high
+     - Every clock gate is forced open while its domain is in reset.
+     - Four-state simulation after reset (``make xcheck``);
+       ``+test=resets_together`` from a random start
+   * - DR-8
+     - An AHB reset through a release synchronizer keeps the slave in reset
+       for two cycles after release, and a write there is lost.
+     - high
+     - ahb_rst_n is used directly as a synchronous reset.
+     - ``+test=ahb`` and ``+test=reset_ahb`` (write in the first cycle
+       after release)
+   * - DR-9
+     - About 24,000 flops in 16 balanced chains force a chain across
+       core_clk and ahb_clk, and with the clocks asynchronous in every mode
+       those stitches are unconstrained in shift.
+     - medium
+     - In shift, core_clk and ahb_clk come in phase from one tester clock
+       and are timed as synchronous, with lockup latches for their skew.
+     - Shift-mode timing; scan shift simulation (``make scan-sim``)
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R-1
+     - A request whose subband count disagrees with the configured count
+       could end on the count and leave the remaining beats to start a new
+       request, so every later report pairs with the wrong request.
+     - high
+     - A request always ends at cov_last. On a mismatch its beats are taken
+       and discarded through cov_last and exactly one report with code 1 is
+       sent.
+     - ``+test=errors``
+   * - R-2
+     - A commit pending during a core reset was lost, and after power-up the
+       core had no defined configuration.
+     - high
+     - After every core reset the AHB side sends its committed set again,
+       and cov_ready stays low until the core holds a set.
+     - ``+test=reset_core``
+   * - R-3
+     - A second and third configuration write during an outstanding transfer
+       were either lost or stalled the bus for a whole search.
+     - medium
+     - Staging registers always accept writes, CONFIG_COMMIT sends the whole
+       set, and a commit during a transfer is remembered and sent next.
+     - ``+test=ahb``
+   * - R-4
+     - A readback of a full buffer could return the first half of one report
+       and the second half of the next, both looking valid.
+     - high
+     - A write of REPORT_SELECT fetches both words into holding registers,
+       then rechecks the count, and status 0 is given only if the slot could
+       not have been rewritten.
+     - ``+test=ahb`` (33 or more reports)
+   * - R-5
+     - Starting BIST cleared the Gray report count in a multi-bit jump while
+       the AHB side could be reading, and BIST patterns could be read as a
+       report.
+     - high
+     - Before BIST clears the count or switches the read clock, the core
+       asks the AHB side to release the buffer, which ends any fetch, clears
+       its copy and acknowledges. REPORT_STATUS reads 3 until BIST ends.
+     - ``+test=mbist``
