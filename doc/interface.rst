@@ -60,8 +60,7 @@ code condition
 2    the configured subband count is 0 or over 18
 3    NOISE_VAR is 0
 1    cov_last comes on a beat other than beat ``132 S`` (early or late)
-4    no hypothesis is allowed (no allowed beam, no allowed rank, or only
-     rank 2 and no kept beam whose l' is allowed)
+4    no hypothesis is allowed (no allowed beam, or no allowed rank)
 ==== ==================================================================
 
 Codes are checked in the order of the table, and the first that applies is

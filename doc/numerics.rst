@@ -113,8 +113,9 @@ C10     ``G_{2g+1,2g'}(l,l')``                               16 complex
 ======  ==================================================  ==============
 
 That is 48 real values for rank 1 and 192 for rank 2. Each is held in 22
-bits signed. A full-scale beam-aligned channel gives up to 1,482,912, against
-a range of 2,097,151.
+bits signed. No input can exceed 2 x 16 x 46,341 = 1,482,912, against a range
+of 2,097,151. A full-scale channel aligned to beam l0,
+``R[ia][jb] = round(32767 w^(l0 (a - b)))``, reaches 1,048,544.
 
 Hypotheses and quadratic forms
 ------------------------------
@@ -137,7 +138,7 @@ Rank 1
 
 With ``v0 = Re x``, ``v1 = -Im x``, ``v2 = -Re x`` and ``v3 = Im x``, the
 subband co-phase n is the lowest index of the largest ``v_n``, and
-``qv = A + 2 v_n`` (27 bits signed).
+``qv = A + 2 v_n``. Both qv and ``N1 + qv`` fit 27 bits signed.
 
 Rank 2
 ~~~~~~
@@ -177,9 +178,9 @@ k     9     10    11    12    13    14    15    16
 T     2637  2869  3092  3307  3514  3715  3908  4096
 ====  ====  ====  ====  ====  ====  ====  ====  ====
 
-Its error against log2 is under 0.002. With ``Ls = LOG2(sigma2)``, the shifts
-in N1 and N2 are exact in LOG2, so the noise terms are constants of the
-request::
+``LOG2(x) / 4096`` is below log2(x) by at most 0.0023 and above it by at most
+0.00012. With ``Ls = LOG2(sigma2)``, the shifts in N1 and N2 are exact in
+LOG2, so the noise terms are constants of the request::
 
     rank 1:  m = LOG2(max(N1 + qv, 1)) - (Ls + 20480)
     rank 2:  m = LOG2(max(det_n, 1))   - (2 Ls + 49152)
@@ -202,12 +203,20 @@ pass, then rank-2 passes for q = 0, 1, 2, 3; in each pass h from 0 to 63.
 Rank-1 passes run when RANK_RESTRICT bit 0 is set, rank-2 passes when bit 1
 is set and beam ``l'`` is allowed by BEAM_SUBSET. A candidate replaces the
 running best only if its wideband metric is strictly greater, so the first
-hypothesis in search order wins a tie.
+hypothesis in search order wins a tie. The first candidate of a request is
+always taken. Note that q = 0 gives ``l' = l``, so every kept beam has its
+q = 0 rank-2 pass whenever rank 2 is allowed.
 
 Float check
 -----------
 
-The model also evaluates every hypothesis in double precision, with the
-exact DFT vectors and log2. On the committed vectors the fixed-point winner's
-float metric lies within 0.01 bit per subband of the float maximum, and the
-model's tests fail beyond that.
+The model also evaluates every hypothesis of the same passes (the same kept
+beams) in double precision, with the exact DFT vectors and log2, and takes
+the subband co-phase by the largest float metric. On the committed vectors
+the fixed-point winner's float metric lies within 0.01 bit per subband of the
+float maximum, and the model's tests fail beyond that.
+
+This is not a general bound. On random channels at a per-port SNR of -5 to
+30 dB the largest gap we measured was 0.0003 bit per subband. At NOISE_VAR = 1
+with a large channel (30 to 45 dB) the rank-2 determinant nearly cancels, the
+rotation rounding dominates it, and gaps reached 0.025 bit per subband.
