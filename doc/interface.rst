@@ -98,7 +98,8 @@ bits     field
 18       valid: a hypothesis was found and no error occurred
 21:19    status code (0 for a valid report, else the error code)
 31:22    zero
-47:32    request number, counting every request since the core's reset
+47:32    request number, counting every request since the core's reset or
+         the last memory BIST run
 63:48    zero
 =======  =============================================================
 
@@ -187,7 +188,8 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which loads
 IDCODE in Test-Logic-Reset and captures ``0001`` in Capture-IR. trst_n
-resets it asynchronously.
+resets it asynchronously. Test-Logic-Reset also clears MBIST_CTRL, whether
+it is entered by trst_n or by TMS.
 
 ======  ============  =====  ==================================================
 IR      register      bits   use
@@ -223,7 +225,8 @@ cov_ready stays low from then until the run ends.
 A run tests all 25 macros in parallel with March C-, both ports of the
 1R1W macros included. It overwrites the report buffer and clears
 REPORT_COUNT: before it starts, the AHB side is told that the buffer is
-unavailable, ends any fetch, and sets REPORT_STATUS to 3 until the run ends.
+unavailable, ends any fetch, and sets REPORT_STATUS to 3, where it stays
+until the first fetch after the run.
 A run takes under 12,000 core_clk cycles.
 
 Resets
