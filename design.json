@@ -81,7 +81,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=subset",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=mbist",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_tap",
+      "+test=resets_together",
+      "+test=fullscale_ties"
     ]
   },
   "spec": "doc/spec.rst",

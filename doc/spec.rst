@@ -187,36 +187,43 @@ Sizing
 ------
 
 The lane count LANES sizes the block. It must divide both the 64 hypotheses
-of a pass and the four accumulator macros, so it is 2 or 4. The cell counts
-below are our estimates before synthesis.
+of a pass and the four accumulator macros, so it is 2 or 4. The table gives
+the first synthesis at the slow corner with every top-level unit kept as its
+own module (runs/synth_count.rst), against the estimates we planned with.
 
-==================  ============================================  =========  =========
-unit                contents                                      LANES = 4  LANES = 2
-==================  ============================================  =========  =========
-cov_ingest          port slice, bank write schedule, count check  2,000      2,000
-cov_store           20 bank wrappers with BIST muxes              3,000      3,000
-beam_pass           trace and lag sums, beam powers, top four     1,500      1,500
-projection          bank reads, rotators, block adder trees       25,000     13,000
-gram_reg            shadow and broadcast Gram registers           9,000      9,000
-metric_lane (each)  adder trees, two determinants, two LOG2       16,000     16,000
+==================  ============================================  ========  =========  =========
+unit                contents                                      planned   LANES = 2  LANES = 4
+                                                                  (2)
+==================  ============================================  ========  =========  =========
+cov_ingest          port slice, bank write schedule, count check  2,000     3,463      3,567
+cov_store           20 bank wrappers with BIST muxes and          3,000     3,695      3,683
+                    comparators
+beam_pass           trace and lag sums, beam powers, top four     1,500     3,932      3,985
+projection          bank reads, rotators, block adder trees       13,000    36,484     66,545
+gram_reg            shadow and broadcast Gram registers           9,000     17,382     17,394
+metric_lane (all)   adder trees, two determinants, two LOG2       32,000    65,181     129,029
                     units, accumulator update
-selector            lane reduction, running best, report slice    1,500      1,000
-report_buf          report buffer wrapper, read clock mux         300        300
-ahb_regs            AHB-Lite slave, configuration, readback       1,500      1,500
-search_ctrl         request sequencer, crossings                  800        800
-mbist               March C- engine, per-macro pass/fail          2,000      2,000
-tap_ctrl            IEEE 1149.1 TAP                               400        400
-layout additions    hold buffers, Gram register fanout            4,000      3,000
-total                                                             115,000    70,000
-==================  ============================================  =========  =========
+selector            lane reduction, running best, report slice    1,000     1,296      1,752
+report_buf          report buffer wrapper, read clock mux         300       201        203
+ahb_regs            AHB-Lite slave, configuration, readback       1,500     1,301      1,335
+search_ctrl         request sequencer, crossings                  800       1,318      1,198
+mbist               March C- engine                               2,000     254        256
+tap_ctrl            IEEE 1149.1 TAP                               400       239        251
+total                                                             70,000    134,783    229,263
+total, flat                                                                 116,732    199,568
+==================  ============================================  ========  =========  =========
 
-The specification asks for about 82,000 instances. The first synthesis
-counts cells at both values, and LANES takes the value whose count is
-nearest. Nothing is padded or cut to reach the figure. On the estimates
-above that is two lanes, which also keeps the level well under the roughly
-110,000 synthesized cells that sign-off fits on its machine. The block is
-built at LANES = 2 unless the first synthesis count says otherwise, and the
-figures in this document are then corrected to what synthesis gives.
+The specification asks for about 82,000 instances, and LANES takes the value
+whose count is nearest, so the block is built at LANES = 2 with about
+117,000 synthesized cells. Nothing is padded or cut to reach the figure. The
+plan's estimates were low because an exact rotation with the specified
+rounding costs about 1,500 cells rather than 400, each lane forms seven
+quadratic forms over all 4,224 Gram bits every cycle, and the kit's flops
+have only an inverted output, so the 8,448 Gram flops carry as many
+inverters. The count is over the roughly 110,000 cells that sign-off fits on
+its machine in one level. One lane would bring it near 82,000 but would miss
+the 20,000-cycle throughput target (about 26,000 cycles), so we keep two
+lanes.
 
 Throughput
 ----------
