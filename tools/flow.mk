@@ -1,0 +1,109 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export FLOW_HOME NUM_CORES
+
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/timpani_pmi/base
+FLOW_INPUTS = $(FLOW_BUILD)/inputs
+SYNTH_DIR = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/timpani_pmi.v
+
+# RTL, packages first. SOURCE_LIST names another list of files, one a line.
+RTL_SOURCES = $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv) \
+              $(filter-out %_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+SOURCE_LIST ?=
+SOURCES = $(if $(SOURCE_LIST),$(shell cat $(SOURCE_LIST)),$(RTL_SOURCES))
+SDC_SOURCES = $(wildcard $(PROJECT_DIR)/sdc/*.sdc $(PROJECT_DIR)/sdc/*.tcl)
+LANES ?=
+
+# SYNTHESIS
+# gatesyn maps to LVT and SLVT at the slow corner with the functional constraints.
+$(SYNTH_NETLIST): $(SOURCES) $(SDC_SOURCES) $(PROJECT_DIR)/tools/synth.tcl $(SOURCE_LIST)
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(SOURCES) > $(SYNTH_DIR)/sources.txt
+	cd $(PROJECT_DIR) && gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
+	  $@ sdc/func.sdc $(SYNTH_DIR)/sources.txt $(LANES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PROJECT_DIR)/scripts/vt_share.sh $@ | tee $(SYNTH_DIR)/vt_share.txt
+
+# The layout flow takes the netlist as its own synthesis result. Its constraints source the
+# flow SDC by path, so that the files beside it are found.
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+	echo "source $(PROJECT_DIR)/sdc/flow.sdc" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+# LAYOUT
+# ORFS with laypnr in place of openroad. -o keeps ORFS from synthesizing again.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+  OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# A changed script restarts the flow at the first stage that reads it.
+$(FLOW_INPUTS)/floorplan: $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/floorplan.tcl \
+                          $(PROJECT_DIR)/flow/pins.tcl $(PROJECT_DIR)/flow/pdn.tcl $(PROJECT_DIR)/flow/scan.tcl
+	mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+$(FLOW_INPUTS)/place: $(PROJECT_DIR)/flow/scan.tcl
+	mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
+	touch $@
+
+$(FLOW_INPUTS)/cts: $(wildcard $(PROJECT_DIR)/flow/cts.tcl)
+	mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/4_1_cts.odb
+	touch $@
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final
+flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) synth
+
+flow-floorplan: flow-synth $(FLOW_INPUTS)/floorplan
+	$(ORFS) floorplan
+
+flow-place: flow-floorplan $(FLOW_INPUTS)/place
+	$(ORFS) place
+
+flow-cts: flow-place $(FLOW_INPUTS)/cts
+	$(ORFS) cts
+
+flow-route: flow-cts
+	$(ORFS) route
+
+flow-final: flow-route
+	$(ORFS) finish
+
+# laypnr writes a database that OpenROAD can't read, so open tools and sign-off get DEF.
+$(FLOW_BUILD)/%.def: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ laypnr -exit $(PROJECT_DIR)/tools/write_def.tcl > $(FLOW_BUILD)/$*.def.log 2>&1 \
+	  || { tail $(FLOW_BUILD)/$*.def.log; exit 1; }
+
+# CELL COUNTS
+# Each top-level unit stays a module in a pass of its own, so cells are counted by unit.
+COUNT_DIR = $(FLOW_BUILD)/count
+.PHONY: flow-synth-count
+flow-synth-count:
+	for lanes in 4 2; do \
+	  mkdir -p $(COUNT_DIR)/lanes$$lanes; \
+	  printf '%s\n' $(SOURCES) > $(COUNT_DIR)/lanes$$lanes/sources.txt; \
+	  ( cd $(PROJECT_DIR) && gatesyn tools/synth.tcl $(COUNT_DIR)/lanes$$lanes/timpani_pmi.v sdc/func.sdc \
+	    $(COUNT_DIR)/lanes$$lanes/sources.txt $$lanes hierarchy > $(COUNT_DIR)/lanes$$lanes/synth.log 2>&1 ) \
+	    || { tail -20 $(COUNT_DIR)/lanes$$lanes/synth.log; exit 1; }; \
+	done
+	for lanes in 4 2; do \
+	  echo "LANES=$$lanes"; \
+	  python3 $(PROJECT_DIR)/scripts/unit_cells.py $(COUNT_DIR)/lanes$$lanes/timpani_pmi.v timpani_pmi; \
+	done
+
+# SIGN-OFF EARLY CHECK
+.PHONY: flow-early
+flow-early: $(FLOW_BUILD)/3_place.def
+	test -f $(PROJECT_DIR)/signoff/timpani_pmi.toml
+	cd $(PROJECT_DIR) && signoff run signoff/timpani_pmi.toml --early $< --out $(FLOW_BUILD)/early
