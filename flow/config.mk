@@ -1,0 +1,53 @@
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_DIR = $(PROJECT_DIR)/flow
+
+# DESIGN
+export DESIGN_NAME = timpani_pmi
+export DESIGN_NICKNAME = timpani_pmi
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/sdc/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# LIBRARIES
+# LVT first, so flops and clock buffers are LVT. Synthesis reads the slow corner; layout
+# repairs at both.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_NAMES = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# The outline comes from the netlist in the floorplan script (63% utilization, 1.5:1).
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.10
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+
+# CLOCK TREE
+# LVT buffers; the tree starts at the die centre and the macros join it afterwards.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -1,0 +1,117 @@
+# CLOCK TREE SETTINGS
+set ::clock_root_master BUFx16f_ASAP7_75t_L
+set ::clock_macro_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+
+proc clock_block {} {
+  return [ord::get_db_block]
+}
+
+proc clock_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ROOT AT THE DIE CENTRE
+# core_clk enters at the south edge; a buffer at the centre of the die drives every sink, so
+# the tree grows from there and its branches to the corners are alike.
+proc move_clock_root {port} {
+  set block [clock_block]
+  set net [[$block findBTerm $port] getNet]
+  set master [[ord::get_db] findMaster $::clock_root_master]
+  set root [odb::dbInst_create $block $master "${port}_root"]
+  set die [$block getDieArea]
+  set x [expr {([$die xMin] + [$die xMax] - [$master getWidth]) / 2}]
+  set y [expr {([$die yMin] + [$die yMax] - [$master getHeight]) / 2}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  set tree [odb::dbNet_create $block "${port}_tree"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $tree
+    }
+  }
+  [$root findITerm A] connect $net
+  [$root findITerm Y] connect $tree
+  $root setDoNotTouch 1
+}
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a tree of their own, balanced apart from the
+# registers. Their clock pins come off before synthesis of the tree, and each goes back onto
+# the leaf net of the register nearest to it, so it is clocked with the flops that it feeds.
+proc free_macro_clock_pins {} {
+  set ::clock_macro_pins {}
+  foreach inst [[clock_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::clock_macro_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![regexp {^(clk|wclk|rclk)$} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set nearest [nearest_register $net [clock_center $inst]]
+      if {$nearest eq ""} {
+        continue
+      }
+      lappend ::clock_macro_pins [list $iterm $nearest]
+      $iterm disconnect
+    }
+  }
+  puts "Clock: [llength $::clock_macro_pins] macro clock pins held back from the tree"
+}
+
+proc nearest_register {net location} {
+  lassign $location x y
+  set best ""
+  set best_distance 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [clock_center $inst] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $iterm
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc hang_macro_clock_pins {} {
+  foreach entry $::clock_macro_pins {
+    lassign $entry iterm register
+    $iterm connect [$register getNet]
+  }
+}
+
+# STEP
+# The flow sources this file before clock tree synthesis and again after it.
+if {![info exists ::clock_tree_prepared]} {
+  # BEFORE THE TREE
+  set ::clock_tree_prepared 1
+  set_wire_rc -clock -layer M5
+  free_macro_clock_pins
+  move_clock_root core_clk
+} else {
+  # AFTER THE TREE
+  hang_macro_clock_pins
+  set_wire_rc -clock -layer M5
+
+  # Port budgets now count from the tree's mean arrival, so the constraints are read again.
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC_FILE)
+  estimate_parasitics -placement
+
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  report_worst_slack -max
+  report_worst_slack -min
+}

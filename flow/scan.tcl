@@ -1,0 +1,397 @@
+# SCAN SETTINGS
+set ::scan_chain_count 16
+set ::scan_segment 48                     ;# scan flops on one leaf buffer of the scan_en tree
+set ::scan_lockup_master DLLx1_ASAP7_75t_L
+set ::scan_gate_master AND3x2_ASAP7_75t_L
+set ::scan_buffer_master BUFx4_ASAP7_75t_L
+
+# The TAP and the reset synchronizers control test and reset, and the clock mux's enables
+# control a clock, so none of them is scanned.
+set ::scan_exclude {^u_tap_ctrl[./]|^u_core_reset[./]|reset_sync|rst_sync|clock_mux}
+set ::scan_first_stage {[./]stage1(\[|\$|$)}
+
+proc scan_block {} {
+  return [ord::get_db_block]
+}
+
+# The scan twin of a flop that is to be scanned, or nothing. SDFH and SDFL have QN only,
+# like the flops that synthesis maps to.
+proc scan_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master -> edge drive vt]} {
+    if {[regexp $::scan_exclude [$inst getName]]} {
+      return ""
+    }
+    return "SDF${edge}x${drive}_ASAP7_75t_${vt}"
+  }
+  return ""
+}
+
+proc is_scan_flop {inst} {
+  return [regexp {^SDF[HL]x\d_ASAP7_75t_} [[$inst getMaster] getName]]
+}
+
+proc port_net {name} {
+  set bterm [[scan_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return [$bterm getNet]
+}
+
+proc pin_net {inst pin} {
+  return [[$inst findITerm $pin] getNet]
+}
+
+# SWAP
+proc swap_scan_flops {} {
+  set block [scan_block]
+  set db [ord::get_db]
+  set scan_enable [port_net scan_en]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin $inst]
+    if {$twin eq ""} {
+      continue
+    }
+    set master [$db findMaster $twin]
+    if {$master eq "NULL"} {
+      error "no scan cell $twin"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [pin_net $inst $pin]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  puts "Scan: $swapped flops swapped for scan flops"
+}
+
+# CLOCK DOMAINS
+# The clock port that reaches a pin, through buffers, inverters and clock gates.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set input ""
+    foreach pin {CLK A} {
+      set input [$cell findITerm $pin]
+      if {$input ne "NULL"} {
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ORDER
+# Chains run in vertical bands of equal flop count, up the left half of the band and down the
+# right half, so that each starts and ends by the scan pins on the south edge. Within a chain
+# the flops of one clock go together, the largest domain first, falling-edge flops ahead of
+# rising-edge ones, so that a chain changes clock at most once per extra domain.
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[scan_block] getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set clock [clock_source [$inst findITerm CLK]]
+    if {$clock eq ""} {
+      error "no clock port reaches [$inst getName]"
+    }
+    set edge [expr {[string match SDFL* [[$inst getMaster] getName]] ? 0 : 1}]
+    lassign [inst_center $inst] x y
+    lappend flops [list $inst $clock $edge $x $y [$inst getName]]
+  }
+  return $flops
+}
+
+proc even_parts {items count} {
+  set total [llength $items]
+  set parts {}
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * $total / $count}]
+    set last [expr {($part + 1) * $total / $count - 1}]
+    lappend parts [lrange $items $first $last]
+  }
+  return $parts
+}
+
+proc scan_chains_by_band {} {
+  set flops [scan_flops]
+  set domain_size {}
+  foreach flop $flops {
+    dict incr domain_size [lindex $flop 1]
+  }
+  set rank {}
+  set index 0
+  foreach {clock size} [lsort -integer -decreasing -stride 2 -index 1 $domain_size] {
+    dict set rank $clock $index
+    incr index
+  }
+  set by_x [lsort -integer -index 3 [lsort -index 5 $flops]]
+  set chains {}
+  foreach band [even_parts $by_x $::scan_chain_count] {
+    lassign [even_parts $band 2] up down
+    set path [concat [lsort -integer -index 4 $up] [lsort -integer -decreasing -index 4 $down]]
+    set keyed {}
+    set position 0
+    foreach flop $path {
+      lappend keyed [list [dict get $rank [lindex $flop 1]] [lindex $flop 2] $position $flop]
+      incr position
+    }
+    set members {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+      set flop [lindex $entry 3]
+      lappend members [list [lindex $flop 0] [lindex $flop 1]]
+    }
+    lappend chains [end_off_first_stage $members]
+  }
+  return $chains
+}
+
+# A chain may not end on a synchronizer's first stage, whose output would then reach a port.
+proc end_off_first_stage {members} {
+  set last [expr {[llength $members] - 1}]
+  for {set k $last} {$k > 0} {incr k -1} {
+    if {![regexp $::scan_first_stage [[lindex $members $k 0] getName]]} {
+      break
+    }
+  }
+  if {$k != $last} {
+    set tail [lindex $members $k]
+    set members [lreplace $members $k $k]
+    lappend members $tail
+  }
+  return $members
+}
+
+# STITCH
+proc new_net {name} {
+  set net [odb::dbNet_create [scan_block] $name]
+  if {$net eq "NULL"} {
+    error "net $name exists already"
+  }
+  return $net
+}
+
+proc new_cell {master_name name location} {
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create [scan_block] $master $name]
+  lassign $location x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc output_net {inst pin name} {
+  set net [pin_net $inst $pin]
+  if {$net eq "NULL"} {
+    set net [new_net $name]
+    [$inst findITerm $pin] connect $net
+  }
+  return $net
+}
+
+proc midpoint {a b} {
+  lassign [inst_center $a] ax ay
+  lassign [inst_center $b] bx by
+  return [list [expr {($ax + $bx) / 2}] [expr {($ay + $by) / 2}]]
+}
+
+proc centroid {insts} {
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [inst_center $inst] x y
+    incr sx $x
+    incr sy $y
+  }
+  set count [llength $insts]
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# The scan output port is tied low in the RTL: free it from its tie cell, and drive it
+# from the chain's last flop through a gate that opens only while shifting (test_mode and
+# scan_en both high), so that scan_out holds still in use and in capture.
+proc drive_scan_out {chain last} {
+  set block [scan_block]
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old [$bterm getNet]
+  set net [new_net "scan_out_chain_$chain"]
+  $bterm connect $net
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set loads 0
+    set drivers {}
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach driver $drivers {
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  set gate [new_cell $::scan_gate_master "scan_out_gate_$chain" [inst_center $last]]
+  [$gate findITerm A] connect [output_net $last QN "scan_chain_${chain}_end"]
+  [$gate findITerm B] connect [port_net test_mode]
+  [$gate findITerm C] connect [port_net scan_en]
+  [$gate findITerm Y] connect $net
+}
+
+proc stitch_chain {chain members} {
+  set previous_net [port_net "scan_in\[$chain\]"]
+  set previous ""
+  set previous_clock ""
+  set lockups 0
+  foreach member $members {
+    lassign $member inst clock
+    if {$previous ne "" && $clock ne $previous_clock} {
+      # A lockup latch holds the last bit of one domain for half a cycle of its clock, so
+      # the next domain's flop takes it whatever the skew between the two trees.
+      set latch [new_cell $::scan_lockup_master "scan_lockup_${chain}_$lockups" [midpoint $previous $inst]]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [pin_net $previous CLK]
+      set previous_net [new_net "scan_lockup_${chain}_${lockups}_q"]
+      [$latch findITerm Q] connect $previous_net
+      incr lockups
+    }
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [output_net $inst QN "[$inst getName]_scan_qn"]
+    set previous $inst
+    set previous_clock $clock
+  }
+  drive_scan_out $chain $previous
+  return $lockups
+}
+
+# scan_en reaches the flops through a buffer for each chain and one for every segment of it.
+proc buffer_scan_enable {chains} {
+  set scan_enable [port_net scan_en]
+  set chain 0
+  foreach members $chains {
+    set flops [lmap member $members { lindex $member 0 }]
+    set trunk_net [new_net "scan_en_chain_$chain"]
+    set trunk [new_cell $::scan_buffer_master "scan_en_buffer_$chain" [centroid $flops]]
+    [$trunk findITerm A] connect $scan_enable
+    [$trunk findITerm Y] connect $trunk_net
+    set segment 0
+    for {set first 0} {$first < [llength $flops]} {incr first $::scan_segment} {
+      set group [lrange $flops $first [expr {$first + $::scan_segment - 1}]]
+      set leaf_net [new_net "scan_en_chain_${chain}_$segment"]
+      set leaf [new_cell $::scan_buffer_master "scan_en_buffer_${chain}_$segment" [centroid $group]]
+      [$leaf findITerm A] connect $trunk_net
+      [$leaf findITerm Y] connect $leaf_net
+      foreach flop $group {
+        set pin [$flop findITerm SE]
+        $pin disconnect
+        $pin connect $leaf_net
+      }
+      incr segment
+    }
+    incr chain
+  }
+}
+
+# The chain order is a hand-off file: one line for each scan cell, with whether it holds the
+# scan input's value or its complement (every SDFH and SDFL inverts from SI to QN).
+proc write_chains {chains file} {
+  set out [open $file w]
+  puts $out "# chain\tposition\tinstance\tclock\tinverted"
+  set chain 0
+  foreach members $chains {
+    set position 0
+    set inverted 0
+    set previous_clock ""
+    foreach member $members {
+      lassign $member inst clock
+      if {$previous_clock ne "" && $clock ne $previous_clock} {
+        puts $out "$chain\t$position\tlockup\t$previous_clock\t$inverted"
+        incr position
+      }
+      puts $out "$chain\t$position\t[$inst getName]\t$clock\t$inverted"
+      set inverted [expr {1 - $inverted}]
+      set previous_clock $clock
+      incr position
+    }
+    incr chain
+  }
+  close $out
+}
+
+proc stitch_scan_chains {} {
+  set chains [scan_chains_by_band]
+  set lockups 0
+  set chain 0
+  foreach members $chains {
+    incr lockups [stitch_chain $chain $members]
+    incr chain
+  }
+  buffer_scan_enable $chains
+  global_connect
+  set lengths [lmap members $chains { llength $members }]
+  puts "Scan: [llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latches"
+  write_chains $chains $::env(RESULTS_DIR)/scan_chains.tsv
+}
+
+# STEP
+# The flow sources this file after the floorplan, to swap the flops for scan flops, and after
+# the first global placement, to stitch the chains by location. Before the rows exist the
+# file is read for its procedures alone.
+if {[llength [[scan_block] getRows]] == 0} {
+  return
+}
+set scan_swapped 0
+set scan_placed 0
+foreach inst [[scan_block] getInsts] {
+  if {[is_scan_flop $inst]} {
+    set scan_swapped 1
+    set scan_placed [$inst isPlaced]
+    break
+  }
+}
+if {!$scan_swapped} {
+  swap_scan_flops
+} elseif {$scan_placed} {
+  stitch_scan_chains
+}
