@@ -34,3 +34,4 @@ layout-png: $(FLOW_BUILD)/3_place.def
 	mkdir -p runs
 	DEF_FILE=$< PNG_FILE=runs/timpani_pmi_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/layout_png.tcl
+include tools/checks.mk
