@@ -111,8 +111,8 @@ EQ_LIBS = $(foreach vt,LVT SLVT,$(EQ_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_2
             $(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
           $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(EQ_LIB_DIR)/$(macro).lib)
 
-.PHONY: eqcheck
-eqcheck: dft-inputs
+.PHONY: equiv
+equiv: dft-inputs
 	@test -z "$(LANES)" || { echo "eqcheck: the reference is written at the RTL's own LANES"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/rtl $(EQ_DIR)/synth $(EQ_DIR)/in
