@@ -4,7 +4,7 @@ Test
 Timpani-PMI is tested through 16 full-scan chains and a March C- memory BIST
 on all 25 macros. We check the chains by a shift simulation of the final
 netlist, and we prove that netlist equal to the RTL with scan held off. The
-make targets are ``scan-sim``, ``scan-sim-bad`` and ``eqcheck``. Each runs
+make targets are ``scan-sim``, ``scan-sim-bad`` and ``equiv``. Each runs
 after ``make route`` or ``make final`` on copies of the netlist and chain
 order file in ``build/dft``, and takes the final netlist where the last stage
 ran, or else one written from the routed database.
@@ -126,7 +126,7 @@ chains, are not simulated either.
 Equivalence
 -----------
 
-``make eqcheck`` proves the last netlist of the flow equal to the RTL in
+``make equiv`` proves the last netlist of the flow equal to the RTL in
 functional mode:
 
 * The RTL files are copied and synthesized again by the flow's own script,
@@ -184,5 +184,5 @@ target            run time    result
 scan-sim          2.6 s       16 chains pass, 25,284 bits compared, scan_out
                               held low outside shift
 scan-sim-bad      5.9 s       both broken inputs fail, as they must
-eqcheck           2 min 14 s  equivalent (synthesis 60 s, proof 69 s)
+equiv             2 min 14 s  equivalent (synthesis 60 s, proof 69 s)
 ================  ==========  ==============================================
