@@ -81,17 +81,21 @@ Beam pass
 The beam pass adds, for every beat of a valid request, the diagonal I parts
 into T and the diagonal-block entries of lag ``d`` into ``S_d``. A beat holds
 at most one entry of each lag and at most two diagonal entries, so the sums
-need no more than one adder each.
+need no more than one adder each. The diagonal parts of a beat are summed in
+one cycle and added into T in the next, so T is complete two cycles after the
+last beat, before beam_start can follow req_done.
 
 After beam_start it forms ``P(l) / 2``, which orders the beams as ``P(l)``
-does, one signed-digit row a cycle on one 43-bit adder. With ``m = 4k + r``,
+does, one signed-digit row a cycle on one 43-bit adder. Each row is decoded
+in one cycle and shifted into the adder operand in the next. With ``m = 4k + r``,
 ``Re(S w^m) = x c[r] - y s[r]`` for ``(x, y) = j^k S``, so only the magnitudes
 16384, 15137, 11585 and 6270 are multiplied, with 1, 5, 6 and 4 digits. Beams
 ``l`` and ``l + 8`` share their work: the even lag gives the same term and the
 odd lags change sign, so ``P(l)/2 = E + O`` and ``P(l+8)/2 = E - O``. Each power
-then enters a sorted list of four, one comparison a cycle from the weakest
-entry upwards, and equal powers keep the lower beam. The whole pass takes at
-most 281 cycles from beam_start to beam_done.
+is then compared with all four entries of a sorted list at once, and in the
+next cycle it takes the place of the first entry it beats while the weaker
+entries move down one place. Equal powers keep the lower beam. The whole pass
+takes 265 cycles from beam_start to beam_done.
 
 Projection
 ----------
@@ -108,11 +112,17 @@ all of them. The diagonal words go to a smaller unit with four or six
 rotators, which adds the contributions of the two diagonal blocks of a panel.
 
 Every rotator uses two exact identities. ``rot(x, 4k + r) = rot(j^k x, r)``,
-so the first stage negates and swaps the input, and ``rot(x, 3) = rot(j x, -1)``,
-so the second stage only multiplies by ``w^1``, ``w^-1``, ``w^2`` or 1. The
-second stage forms the full product and gives its bits 31:14 with bit 13 as a
-separate rounding bit, which the next adders take as a carry. A negated term
-``f + c`` enters those adders as ``~f + ~c``, so no term is negated on its own.
+so the first stage takes the I and Q parts swapped and signed as ``j^k x``
+asks, and ``rot(x, 3) = rot(j x, -1)``, so the product only multiplies by
+``w^1``, ``w^-1``, ``w^2`` or 1. Its selects are decoded from the beam one
+cycle before the entry arrives. The first stage also forms ``u - v`` and
+``u + v`` for ``w^2`` in one add each. The second stage reduces the
+signed-digit rows of the product to carry-save form, keeping bits 31:13 of
+both rows and the carry out of bits 12:0, and the third adds them and gives
+bits 31:14 with bit 13 as a separate rounding bit, which the next adders take
+as a carry. A negated term ``f + c`` enters those adders as ``~f + ~c``, so
+no term is negated on its own. The carry-save stage uses the lanes'
+compressor (lane_csa), and a rotator with an even lag has no partner rows.
 
 The block sums come from two transforms, first along each row and then along
 each column: ``F0_a`` and ``Fq_a`` are the sums over ``b`` of ``z`` and
@@ -127,21 +137,31 @@ each column: ``F0_a`` and ``Fq_a`` are the sums over ``b`` of ``z`` and
 The pipeline holds the data of read ``c`` in these registers, counted in
 cycles from the read:
 
-=====  ====================================  ===============================
+=====  ====================================  ===================================
 cycle  register                              loaded with
-=====  ====================================  ===============================
+=====  ====================================  ===================================
 0      bank read enables and address         read sequencer
 2      capture registers                     macro output, nothing between
-3      rotator operands                      two-lane half select, beam turn
-4      rotator products, rounding bits       beam twiddle
-5      row sums                              q
-6      column sums, diagonal panel sums      q, diagonal block
-7      shadow register                       result port of the term
-=====  ====================================  ===============================
+2      rotator selects, half selects         beam, cycle
+3      rotator operands                      two-lane half select, quarter turn
+4      rotator products, carry-save          signed-digit rows
+5      rotated terms, rounding bits          final add
+6      row sums                              q
+7      column sums, diagonal panel sums      q, diagonal block
+8      port registers of ports 0-15          result port
+8      shadow terms of ports 16-19           panel sums
+9      shadow terms of ports 0-15            port register
+=====  ====================================  ===================================
 
-In cycle 6 the sums of a block, or of the two same-polarization blocks, make
-20 result ports, and each of the 192 shadow terms loads from one fixed port at
-the end of one fixed cycle of the subband:
+Every select of the datapath is decoded a cycle ahead and held in flops
+close to its use: the two-lane half select once for each 16-bit part, the
+rotator modes once for each half and product row, and the quarter turns of
+the row, column and panel stages once for each sum. No select then reaches
+a row of terms through gates or a large fanout. Selects that no beam, q or
+half can change are constants and get no flop.
+In cycle 7 the sums of a block, or of the two
+same-polarization blocks, make 20 result ports, and each of the 192 shadow
+terms loads from one fixed port at the end of one fixed cycle of the subband:
 
 =======  ==================================================================
 ports    content
@@ -163,21 +183,21 @@ Gram register timing
 --------------------
 
 A new subband starts reading every SLOT cycles when a pass is available. The
-shadow loads of read ``c`` are asserted six cycles after it, so the last come
-with read ``READS - 1``. The projection asserts reload in the next cycle, the
-broadcast register takes the shadow at the end of that cycle, and slot_start
-follows in the cycle after, with gram_bus already holding the subband. The
-first shadow load of the next subband comes after that reload, so one shadow
-is enough.
+shadow loads of read ``c`` are asserted eight cycles after it for ports 0-15
+and seven for the panel ports, so the last come with read ``READS - 1``. The
+projection asserts reload in the next cycle, the broadcast register takes the
+shadow at the end of that cycle, and slot_start follows in the cycle after,
+with gram_bus already holding the subband. The first shadow load of the next
+subband comes after that reload, so one shadow is enough.
 
 ================================  ==========  ==========
 cycle, counted from the read of   two lanes   four lanes
 cycle 0 of a subband
 ================================  ==========  ==========
-last shadow load                  33          19
-reload                            34          20
-slot_start                        35          21
-first load of the next subband    39          22
+last shadow load                  35          21
+reload                            36          22
+slot_start                        37          23
+first load of the next subband    41          24
 ================================  ==========  ==========
 
 The projection holds one pass behind the one being read, so passes run back to

@@ -50,8 +50,11 @@ Notes on the arithmetic:
   inverted (offset by 2^21). One constant row puts back the offsets and one
   per negated term, so the trees never sign-extend.
 - The selects of the quarter turns are decoded from the next hypothesis
-  index one cycle early, and each form keeps its own copy of them to keep
-  the fanout per register near a hundred.
+  index one cycle early, and each form keeps its own copy of them, with the
+  swaps once for the upper and once for the lower term of a pair, to keep
+  the fanout per register near fifty. They are decoded from index_q alone,
+  and slot_start, which comes over the long broadcast wires, only chooses
+  the constant selects of hypothesis 1.
 - ``det_n`` is one carry-save tree of 14 Booth rows of the product and 15
   rows of each square, negated dot by dot, with their constants in one row.
   A square is taken from the ones' complement u of a negative operand v,
@@ -92,7 +95,10 @@ The whole lane except the accumulator wrappers runs on a gated clock,
 enabled by ``slot_start`` or any valid in the pipeline (``lane_busy``). The
 wrappers stay on core_clk because memory BIST uses them while the lane is
 idle. The control registers have a synchronous reset, and the gate is held
-open during reset. Data registers have no reset.
+open during reset. Data registers have no reset. The co-phase selects of
+hypothesis 0 are loaded in the last cycles of the reset, from a copy of the
+reset taken through a flop on core_clk, because the reset itself spends its
+cycle reaching every flop of the core.
 
 Selector
 --------
@@ -120,8 +126,10 @@ With code 0 and no candidate the report is code 4. An error report has word
 straight from flops and hold until taken. rpt_ready drives the select of
 the next word in the slice, because a word taken at one edge must not be
 offered again in the next cycle. A ready that only entered a flop would
-tell the slice of a transfer one cycle too late. report_sent follows the
-transfer of word 1.
+tell the slice of a transfer one cycle too late. rpt_ready arrives late in
+the cycle, so each byte of the data flops has its own copy of the flag that
+word 0 is on the port, and rpt_ready meets one gate per byte rather than the
+enable of all 64 flops. report_sent follows the transfer of word 1.
 
 Verification
 ------------

@@ -44,6 +44,9 @@ module beam_pass (
   logic signed [24:0]         lag_re [3];
   logic signed [24:0]         lag_im [3];
   logic signed [17:0]         trace_add;
+  logic signed [17:0]         trace_add_q;
+  logic                       trace_valid;   // trace_add_q is to be added
+  logic                       trace_clear;   // the beat of trace_add_q starts a request
   logic signed [15:0]         lag_add_re [3];
   logic signed [15:0]         lag_add_im [3];
 
@@ -53,6 +56,13 @@ module beam_pass (
   logic                       part;          // 0 for Re S c, 1 for - Im S s
   logic [2:0]                 digit;
   logic                       upper;         // inserting beam + 8
+
+  logic                       digit_valid;   // row decoded, shifted in the next cycle
+  logic [1:0]                 digit_target;
+  logic                       digit_load;
+  logic                       digit_negative;
+  logic [3:0]                 digit_shift;
+  logic signed [25:0]         digit_source;
 
   logic                       op_valid;
   logic [1:0]                 op_target;     // 0 even sum, 1 odd sum, 2 candidate
@@ -68,7 +78,8 @@ module beam_pass (
   logic signed [POWER_W-1:0]  kept_power [4];
   logic [3:0]                 kept_beam [4];
   logic [3:0]                 kept_valid;
-  logic [1:0]                 slot;
+  logic [3:0]                 beaten;        // candidate ranks above kept entry k
+  logic [3:0]                 beaten_q;
 
   logic [3:0]                 twiddle;
   logic [1:0]                 quarter;
@@ -79,18 +90,16 @@ module beam_pass (
   logic                       last_part;
   logic signed [25:0]         source;
   logic                       source_negative;
-  logic signed [POWER_W-1:0]  shifted;
   logic signed [POWER_W-1:0]  augend;
   logic signed [POWER_W-1:0]  addend;
   logic signed [POWER_W-1:0]  total;
-  logic                       wins;
 
   // CLOCK GATE
   assign busy = (state != IDLE) | op_valid;
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (beat_valid | req_first | beam_start | busy | beam_done),
+    .enable      (beat_valid | req_first | trace_valid | trace_clear | beam_start | busy | beam_done),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
@@ -116,15 +125,33 @@ module beam_pass (
     end
   end
 
+  // The diagonal parts of a beat are summed in one cycle and added to T in
+  // the next. beam_start comes at least two cycles after the last beat.
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      trace_valid <= 1'b0;
+      trace_clear <= 1'b0;
+    end else begin
+      trace_valid <= beat_valid;
+      trace_clear <= req_first;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    trace_add_q <= trace_add;
+    if (trace_clear)
+      trace <= trace_valid ? 26'(trace_add_q) : '0;
+    else if (trace_valid)
+      trace <= trace + 26'(trace_add_q);
+  end
+
   always_ff @(posedge gated_clk) begin
     if (req_first) begin
-      trace <= beat_valid ? 26'(trace_add) : '0;
       for (int d = 0; d < 3; d++) begin
         lag_re[d] <= beat_valid ? 25'(lag_add_re[d]) : '0;
         lag_im[d] <= beat_valid ? 25'(lag_add_im[d]) : '0;
       end
     end else if (beat_valid) begin
-      trace <= trace + 26'(trace_add);
       for (int d = 0; d < 3; d++) begin
         lag_re[d] <= lag_re[d] + 25'(lag_add_re[d]);
         lag_im[d] <= lag_im[d] + 25'(lag_add_im[d]);
@@ -202,25 +229,26 @@ module beam_pass (
       source_negative = ~quarter[1] ^ current.negative;
     else
       source_negative = (quarter[1] ^ quarter[0]) ^ current.negative;
-
-    shifted = POWER_W'(source) <<< current.shift;
   end
 
   // POWER ENGINE
+  // A row is decoded in one cycle and shifted into the adder operand in the
+  // next, so the digit tables and the shifter are not in series.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      state      <= IDLE;
-      beam       <= 3'd0;
-      lag        <= 2'd0;
-      part       <= 1'b0;
-      digit      <= 3'd0;
-      upper      <= 1'b0;
-      op_valid   <= 1'b0;
-      kept_valid <= 4'd0;
-      beam_done  <= 1'b0;
+      state       <= IDLE;
+      digit_valid <= 1'b0;
+      beam        <= 3'd0;
+      lag         <= 2'd0;
+      part        <= 1'b0;
+      digit       <= 3'd0;
+      upper       <= 1'b0;
+      op_valid    <= 1'b0;
+      kept_valid  <= 4'd0;
+      beam_done   <= 1'b0;
     end else begin
-      op_valid  <= 1'b0;
-      beam_done <= 1'b0;
+      digit_valid <= 1'b0;
+      beam_done   <= 1'b0;
       case (state)
         IDLE: begin
           if (beam_start) begin
@@ -235,18 +263,20 @@ module beam_pass (
 
         DIGITS: begin
           if (lag == 2'd0) begin
-            op_valid    <= 1'b1;
-            op_target   <= 2'd0;
-            op_load     <= 1'b1;
-            op_negative <= 1'b0;
-            op_value    <= POWER_W'(trace) <<< 13;
-            lag         <= 2'd1;
+            digit_valid    <= 1'b1;
+            digit_target   <= 2'd0;
+            digit_load     <= 1'b1;
+            digit_negative <= 1'b0;
+            digit_shift    <= 4'd13;
+            digit_source   <= trace;
+            lag            <= 2'd1;
           end else begin
-            op_valid    <= current.valid;
-            op_target   <= (lag == 2'd1) ? 2'd0 : 2'd1;
-            op_load     <= (lag == 2'd2) && !part && digit == 3'd0;
-            op_negative <= source_negative;
-            op_value    <= shifted;
+            digit_valid    <= current.valid;
+            digit_target   <= (lag == 2'd1) ? 2'd0 : 2'd1;
+            digit_load     <= (lag == 2'd2) && !part && digit == 3'd0;
+            digit_negative <= source_negative;
+            digit_shift    <= current.shift;
+            digit_source   <= source;
             if (!last_digit) begin
               digit <= digit + 3'd1;
             end else if (!last_part) begin
@@ -263,51 +293,39 @@ module beam_pass (
           end
         end
 
+        // the last row leaves the decode stage, then the adder
         SETTLE: begin
-          state <= COMBINE;
+          if (!digit_valid)
+            state <= COMBINE;
         end
 
         COMBINE: begin
-          op_valid    <= 1'b1;
-          op_target   <= 2'd2;
-          op_load     <= 1'b0;
-          op_negative <= upper;
-          op_value    <= odd_sum;
-          state       <= INSERT;
-          slot        <= 2'd3;
+          state <= INSERT;
         end
 
-        // one comparison a cycle, from the weakest kept beam upwards
+        // the candidate meets all four kept entries at once
         INSERT: begin
           if (!op_valid) begin
-            if (!cfg_beam_subset[candidate_beam]) begin
-              state <= FINISH;
-            end else if (wins) begin
-              if (slot != 2'd3) begin
-                kept_power[slot + 2'd1] <= kept_power[slot];
-                kept_beam[slot + 2'd1]  <= kept_beam[slot];
-                kept_valid[slot + 2'd1] <= kept_valid[slot];
-              end
-              if (slot == 2'd0) begin
-                kept_power[0] <= candidate;
-                kept_beam[0]  <= candidate_beam;
-                kept_valid[0] <= 1'b1;
-                state         <= FINISH;
-              end else begin
-                slot <= slot - 2'd1;
-              end
-            end else begin
-              if (slot != 2'd3) begin
-                kept_power[slot + 2'd1] <= candidate;
-                kept_beam[slot + 2'd1]  <= candidate_beam;
-                kept_valid[slot + 2'd1] <= 1'b1;
-              end
-              state <= FINISH;
-            end
+            beaten_q <= beaten & {4{cfg_beam_subset[candidate_beam]}};
+            state    <= FINISH;
           end
         end
 
         FINISH: begin
+          for (int k = 0; k < 4; k++) begin
+            if (beaten_q[k]) begin
+              if (k == 0 || !beaten_q[k - 1]) begin
+                kept_power[k] <= candidate;
+                kept_beam[k]  <= candidate_beam;
+                kept_valid[k] <= 1'b1;
+              end else begin
+                kept_power[k] <= kept_power[k - 1];
+                kept_beam[k]  <= kept_beam[k - 1];
+                kept_valid[k] <= kept_valid[k - 1];
+              end
+            end
+          end
+
           if (!upper) begin
             upper <= 1'b1;
             state <= COMBINE;
@@ -326,6 +344,24 @@ module beam_pass (
 
         default: state <= IDLE;
       endcase
+
+      op_valid <= digit_valid | (state == COMBINE);
+    end
+  end
+
+  // The adder operand loads every cycle, so no wide enable hangs on the
+  // decode stage: a shifted row, or in COMBINE the odd sum for E + O or E - O.
+  always_ff @(posedge gated_clk) begin
+    if (state == COMBINE) begin
+      op_target   <= 2'd2;
+      op_load     <= 1'b0;
+      op_negative <= upper;
+      op_value    <= odd_sum;
+    end else begin
+      op_target   <= digit_target;
+      op_load     <= digit_load;
+      op_negative <= digit_negative;
+      op_value    <= POWER_W'(digit_source) <<< digit_shift;
     end
   end
 
@@ -354,10 +390,15 @@ module beam_pass (
   end
 
   // COMPARE
-  // equal powers go to the lower beam index
-  assign wins = ~kept_valid[slot]
-              | (candidate > kept_power[slot])
-              | (candidate == kept_power[slot] && candidate_beam < kept_beam[slot]);
+  // The list is sorted, so the beaten entries are the lowest ones and the
+  // candidate goes in place of the first of them. Equal powers go to the
+  // lower beam index.
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      beaten[k] = ~kept_valid[k]
+                | (candidate > kept_power[k])
+                | (candidate == kept_power[k] && candidate_beam < kept_beam[k]);
+  end
 
   // KEPT BEAMS
   always_comb begin

@@ -88,6 +88,7 @@ module cov_ingest (
 
   logic         beat_taken;
   logic         count_ok;
+  logic [4:0]   subband_next;
   logic         write_allowed;
   logic [31:0]  entry [4];
   descriptor_t  next_descriptor;
@@ -257,8 +258,25 @@ module cov_ingest (
   end
 
   // BEAT SEQUENCE
-  assign count_ok      = cfg_num_subbands != 5'd0 && cfg_num_subbands <= 5'd18;
-  assign write_allowed = count_ok && subband < cfg_num_subbands;
+  // write_allowed is registered from the next subband, so the writes and the
+  // beam pass see it straight from a flop. The count is held from well before
+  // the first beat of a request.
+  assign count_ok = cfg_num_subbands != 5'd0 && cfg_num_subbands <= 5'd18;
+
+  always_comb begin
+    subband_next = subband;
+    if (beat_taken && descriptor.subband_end && subband != 5'd31)
+      subband_next = subband + 5'd1;
+    if (beat_taken && slice_last)
+      subband_next = 5'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      write_allowed <= 1'b0;
+    else
+      write_allowed <= count_ok && subband_next < cfg_num_subbands;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -281,15 +299,12 @@ module cov_ingest (
         else
           next_position[e] <= advanced[e];
       end
-      if (descriptor.subband_end) begin
+      subband <= subband_next;
+      if (descriptor.subband_end)
         subband_base <= subband_base + 8'd14;
-        if (subband != 5'd31)
-          subband <= subband + 5'd1;
-      end
 
       // the next request starts again at beat 0
       if (slice_last) begin
-        subband      <= 5'd0;
         subband_base <= 8'd0;
         beat_index   <= 8'd1;
         descriptor   <= classify(BEAT0, 1'b0);

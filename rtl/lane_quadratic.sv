@@ -27,7 +27,7 @@ module lane_quadratic (
       return 5;
   endfunction
 
-  logic [5:0]                swap;
+  logic [1:0][5:0]           swap;             // copies for the upper and the lower term of a pair
   logic [5:0]                negate_a;
   logic [5:0]                negate_b;
   logic [3:0]                negate_count;
@@ -43,7 +43,7 @@ module lane_quadratic (
   // SELECT REGISTERS
   // Each form keeps its own copy, which spares the selects a die-wide fanout.
   always_ff @(posedge clk) begin
-    swap         <= swap_next;
+    swap         <= {2{swap_next}};
     negate_a     <= negate_a_next;
     negate_b     <= negate_b_next;
     negate_count <= negate_count_next;
@@ -70,12 +70,12 @@ module lane_quadratic (
       assign pick_im = term_im;
     end else if (G < H) begin : g_upper
       localparam int P = pair_index(G, H);
-      assign pick_re = (swap[P] ? term_im : term_re) ^ {22{negate_a[P]}};
-      assign pick_im = (swap[P] ? term_re : term_im) ^ {22{negate_b[P]}};
+      assign pick_re = (swap[0][P] ? term_im : term_re) ^ {22{negate_a[P]}};
+      assign pick_im = (swap[0][P] ? term_re : term_im) ^ {22{negate_b[P]}};
     end else begin : g_lower
       localparam int P = pair_index(H, G);
-      assign pick_re = (swap[P] ? term_im : term_re) ^ {22{negate_b[P]}};
-      assign pick_im = (swap[P] ? term_re : term_im) ^ {22{negate_a[P]}};
+      assign pick_re = (swap[1][P] ? term_im : term_re) ^ {22{negate_b[P]}};
+      assign pick_im = (swap[1][P] ? term_re : term_im) ^ {22{negate_a[P]}};
     end
 
     assign rows_re[t] = {4'b0, ~pick_re[21], pick_re[20:0]};

@@ -78,6 +78,7 @@ module metric_lane
   endfunction
 
   logic                gated_clk;
+  logic                reset_q;
   logic                run_q;
   logic [INDEX_W-1:0]  index_q;
   logic                active;
@@ -183,10 +184,31 @@ module metric_lane
   // HYPOTHESIS SEQUENCE
   // index_q rests at 0 between slots, so the co-phase selects of the first
   // hypothesis are already in the form registers when slot_start arrives.
-  assign active     = slot_start | run_q;
-  assign index_next = (active && !reset) ? index_q + 1'b1 : '0;
+  // The selects of index 0 are loaded in the last cycles of the reset, which
+  // lasts at least two cycles. They take the reset through a flop, because
+  // the reset pin reaches the whole core and leaves no time for the decode.
+  always_ff @(posedge clk)
+    reset_q <= reset;
 
-  assign {count_hermitian_next, count_form_next, negate_b_next, negate_a_next, swap_next} = cophase_select(index_next);
+  assign active     = slot_start | run_q;
+  assign index_next = (active && !reset_q) ? index_q + 1'b1 : '0;
+
+
+  // The selects are decoded from index_q alone. index_q is 0 whenever run_q
+  // is low, so a slot_start from the broadcast only picks the constant
+  // selects of hypothesis 1, which keeps its long wire off the decode.
+  always_comb begin
+    logic [24:0] selects;
+    if (reset_q)
+      selects = cophase_select('0);
+    else if (run_q)
+      selects = cophase_select(index_q + 1'b1);
+    else if (slot_start)
+      selects = cophase_select(INDEX_W'(1));
+    else
+      selects = cophase_select('0);
+    {count_hermitian_next, count_form_next, negate_b_next, negate_a_next, swap_next} = selects;
+  end
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -432,10 +454,12 @@ module metric_lane
       best_turn = 2'd3;
   end
 
+  // s and t are stored already complemented where negated, so the add that
+  // follows starts from flops. The carries complete the negation.
   always_ff @(posedge gated_clk) begin
     level_base_2q      <= level_base_q;
-    sum_2q             <= sum_q;
-    diff_2q            <= diff_q;
+    sum_2q             <= sum_q ^ {27{best_turn[1] ^ best_turn[0]}};
+    diff_2q            <= diff_q ^ {27{best_turn[1]}};
     negate_sum_q       <= best_turn[1] ^ best_turn[0];
     negate_diff_q      <= best_turn[1];
     rank1_turn_pipe[4] <= best_turn;
@@ -443,8 +467,8 @@ module metric_lane
 
   lane_add3 u_level (
     .a       (level_base_2q),
-    .b       (sum_2q ^ {27{negate_sum_q}}),
-    .c       (diff_2q ^ {27{negate_diff_q}}),
+    .b       (sum_2q),
+    .c       (diff_2q),
     .carry_a (negate_sum_q),
     .carry_b (negate_diff_q),
     .sum     (level)

@@ -33,6 +33,7 @@ module projection
   localparam int READS = 56 / LANES;       // read cycles of a subband
   localparam int SLOT  = 64 / LANES;       // cycles of a Gram reload
   localparam int UNITS = LANES / 2;        // off-diagonal blocks a cycle
+  localparam int SUM_PORTS = 8 * LANES / 2;  // registered result ports, the rest are panel sums
 
   // negated sums, bit k for port k (S0, Sba, Sb, Sa, re and im)
   localparam logic [7:0] PAIR_FIRST  = 8'b1000_0000;
@@ -40,10 +41,12 @@ module projection
   localparam logic [7:0] CROSS_UPPER = 8'b1000_0000;
   localparam logic [7:0] CROSS_LOWER = 8'b1000_1010;
 
+  // A read on its way down the pipeline. The beam travels apart, because
+  // only the rotators' selects need it.
   typedef struct packed {
     logic             valid;
     logic [4:0]       cycle;
-    logic [TAG_W-1:0] tag;
+    logic [1:0]       q;
   } token_t;
 
   typedef struct packed {
@@ -150,13 +153,19 @@ module projection
   logic [5:0]           slot_timer;
 
   token_t               read_token;
+  logic [3:0]           read_beam;
   token_t               macro_token;
+  logic [3:0]           macro_beam;
   token_t               capture_token;
   token_t               turn_token;
+  token_t               product_token;
   token_t               rotate_token;
-  token_t               row_token;
+  logic                 row_valid;
+  logic [4:0]           row_cycle;
   logic                 result_valid;
   logic [4:0]           result_cycle;
+  logic                 port_valid;
+  logic [4:0]           port_cycle;
 
   // datapath
   logic [63:0]          captured [20];
@@ -166,11 +175,12 @@ module projection
   logic [64*LANES-1:0]  diagonal_words;
   logic [87:0]          panel_terms;
   logic [21:0]          port_value [20];
+  logic [21:0]          port_q [SUM_PORTS];
 
   // CLOCK GATE
   assign busy = pending_valid | pass_active | issuing | read_token.valid | macro_token.valid
-              | capture_token.valid | turn_token.valid | rotate_token.valid | row_token.valid
-              | result_valid | reload | (slot_timer != 6'd0);
+              | capture_token.valid | turn_token.valid | product_token.valid | rotate_token.valid | row_valid
+              | result_valid | port_valid | reload | (slot_timer != 6'd0);
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -242,7 +252,8 @@ module projection
 
       read_token.valid <= issuing;
       read_token.cycle <= issue_cycle;
-      read_token.tag   <= issue_info.tag;
+      read_token.q     <= issue_info.tag[1:0];
+      read_beam        <= issue_info.tag[5:2];
       bank_read_addr   <= issue_addr;
       if (!issuing)
         bank_read <= 20'd0;
@@ -261,18 +272,27 @@ module projection
       macro_token   <= '0;
       capture_token <= '0;
       turn_token    <= '0;
+      product_token <= '0;
       rotate_token  <= '0;
-      row_token     <= '0;
+      row_valid     <= 1'b0;
+      row_cycle     <= 5'd0;
       result_valid  <= 1'b0;
       result_cycle  <= 5'd0;
+      port_valid    <= 1'b0;
+      port_cycle    <= 5'd0;
     end else begin
       macro_token   <= read_token;
+      macro_beam    <= read_beam;
       capture_token <= macro_token;
       turn_token    <= capture_token;
-      rotate_token  <= turn_token;
-      row_token     <= rotate_token;
-      result_valid  <= row_token.valid;
-      result_cycle  <= row_token.cycle;
+      product_token <= turn_token;
+      rotate_token  <= product_token;
+      row_valid     <= rotate_token.valid;
+      row_cycle     <= rotate_token.cycle;
+      result_valid  <= row_valid;
+      result_cycle  <= row_cycle;
+      port_valid    <= result_valid;
+      port_cycle    <= result_cycle;
     end
   end
 
@@ -308,30 +328,41 @@ module projection
   end
 
   // BLOCK UNITS
-  always_comb begin
-    for (int u = 0; u < UNITS; u++) begin
-      for (int w = 0; w < 8; w++) begin
-        if (LANES == 4)
+  // With two lanes each 16-bit part has its own copy of the half select,
+  // which would otherwise drive 640 mux inputs from one flop.
+  if (LANES == 4) begin : gen_words_four
+    always_comb begin
+      for (int u = 0; u < UNITS; u++)
+        for (int w = 0; w < 8; w++)
           block_words[u][64*w +: 64] = captured[10*u + w];
-        else
-          block_words[u][64*w +: 64] = capture_token.cycle[0] ? captured[10 + w] : captured[w];
-      end
     end
-  end
 
-  if (LANES == 4) begin : gen_diagonal_four
     assign diagonal_words = {captured[18], captured[19], captured[9], captured[8]};
-  end else begin : gen_diagonal_two
-    assign diagonal_words = capture_token.cycle[0] ? {captured[19], captured[18]} : {captured[9], captured[8]};
+  end else begin : gen_words_two
+    logic [39:0] half_select;              // part p of entry e of bank pair w at 4w + 2e + p
+
+    always_ff @(posedge gated_clk)
+      half_select <= {40{macro_token.cycle[0]}};
+
+    always_comb begin
+      for (int w = 0; w < 8; w++)
+        for (int h = 0; h < 4; h++)
+          block_words[0][64*w + 16*h +: 16] = half_select[4*w + h] ? captured[10 + w][16*h +: 16]
+                                                                   : captured[w][16*h +: 16];
+      for (int w = 8; w < 10; w++)
+        for (int h = 0; h < 4; h++)
+          diagonal_words[64*(w - 8) + 16*h +: 16] = half_select[4*w + h] ? captured[10 + w][16*h +: 16]
+                                                                         : captured[w][16*h +: 16];
+    end
   end
 
   for (genvar u = 0; u < UNITS; u++) begin : gen_unit
     proj_block u_block (
       .clk           (gated_clk),
       .block_words   (block_words[u]),
-      .beam          (capture_token.tag[5:2]),
-      .row_offset    (rotate_token.tag[1:0]),
-      .column_offset (row_token.tag[1:0]),
+      .beam          (macro_beam),
+      .row_offset    (product_token.q),
+      .column_offset (rotate_token.q),
       .block_sums    (block_sums[u])
     );
   end
@@ -339,11 +370,11 @@ module projection
   proj_diag #(.LANES(LANES)) u_diag (
     .clk            (gated_clk),
     .diagonal_words (diagonal_words),
-    .beam           (capture_token.tag[5:2]),
-    .offset         (rotate_token.tag[1:0]),
-    .second_half    (rotate_token.cycle[0]),
-    .panel_start    (LANES == 4 ? ~row_token.cycle[0] : row_token.cycle[1:0] == 2'd0),
-    .negate_block   (LANES == 4 ? row_token.cycle[0] : row_token.cycle[1]),
+    .beam           (macro_beam),
+    .offset         (product_token.q),
+    .second_half    (product_token.cycle[0]),
+    .panel_start    (LANES == 4 ? ~rotate_token.cycle[0] : rotate_token.cycle[1:0] == 2'd0),
+    .negate_block   (LANES == 4 ? rotate_token.cycle[0] : rotate_token.cycle[1]),
     .panel_terms    (panel_terms)
   );
 
@@ -354,61 +385,81 @@ module projection
   always_ff @(posedge gated_clk)
     previous_sums <= block_sums[0];
 
+  // The port selects are decoded from the cycle one stage ahead, one copy per
+  // port, so the adders take them straight from flops.
+  logic [7:0] pair_q;                      // ports 0-7 combine two blocks
+  logic [7:0] single_q;                    // the same inverted, for the clear of one term
+  logic [7:0] mirror_q;                    // the block is a lower copy-1 block
+
+  always_ff @(posedge gated_clk) begin
+    if (LANES == 4) begin
+      pair_q   <= {8{row_cycle < 5'd6}};
+      single_q <= {8{row_cycle >= 5'd6}};
+      mirror_q <= {8{row_cycle < 5'd12}};
+    end else begin
+      pair_q   <= {8{row_cycle[4:1] < 4'd6}};
+      single_q <= {8{row_cycle[4:1] >= 4'd6}};
+      mirror_q <= {8{row_cycle[0] && row_cycle[4:1] < 4'd12}};
+    end
+  end
+
   always_comb begin
     logic [175:0] first_sums;
     logic [175:0] second_sums;
-    logic [4:0]   t;
-    logic         lower;
-    logic [7:0]   first_negate;
-    logic [7:0]   second_negate;
-    logic         pair;
 
     if (LANES == 4) begin
       first_sums  = block_sums[0];
       second_sums = block_sums[UNITS - 1];
-      t           = result_cycle;
-      lower       = 1'b1;
     end else begin
       first_sums  = previous_sums;
       second_sums = block_sums[0];
-      t           = {1'b0, result_cycle[4:1]};
-      lower       = result_cycle[0];
     end
-    pair = t < 5'd6;
 
     // ports 0-7: pair combine, or the upper block alone (four lanes) or the
     // cycle's block alone (two lanes)
-    if (pair) begin
-      first_negate  = PAIR_FIRST;
-      second_negate = PAIR_SECOND;
-    end else if (LANES == 4) begin
-      first_negate  = CROSS_UPPER;
-      second_negate = '0;
-    end else begin
-      first_negate  = '0;
-      second_negate = (lower && t < 5'd12) ? CROSS_LOWER : CROSS_UPPER;
-    end
     for (int k = 0; k < 8; k++) begin
+      logic        first_negate;
+      logic        second_negate;
       logic [21:0] first_term;
       logic [21:0] second_term;
-      first_term  = first_sums[22*k +: 22] ^ {22{first_negate[k]}};
-      second_term = second_sums[22*k +: 22] ^ {22{second_negate[k]}};
-      if (!pair && LANES == 4)
+      if (pair_q[k]) begin
+        first_negate  = PAIR_FIRST[k];
+        second_negate = PAIR_SECOND[k];
+      end else if (LANES == 4) begin
+        first_negate  = CROSS_UPPER[k];
+        second_negate = 1'b0;
+      end else begin
+        first_negate  = 1'b0;
+        second_negate = mirror_q[k] ? CROSS_LOWER[k] : CROSS_UPPER[k];
+      end
+      first_term  = first_sums[22*k +: 22] ^ {22{first_negate}};
+      second_term = second_sums[22*k +: 22] ^ {22{second_negate}};
+      if (single_q[k] && LANES == 4)
         second_term = '0;
-      if (!pair && LANES != 4)
+      if (single_q[k] && LANES != 4)
         first_term = '0;
-      port_value[k] = first_term + second_term + 22'(first_negate[k] | second_negate[k]);
+      port_value[k] = first_term + second_term + 22'(first_negate | second_negate);
     end
 
     // ports 8-15: the lower block alone, four lanes only
     for (int k = 0; k < 8; k++) begin
       logic negate;
-      negate            = (t < 5'd12) ? CROSS_LOWER[k] : CROSS_UPPER[k];
+      negate            = mirror_q[k] ? CROSS_LOWER[k] : CROSS_UPPER[k];
       port_value[8 + k] = (second_sums[22*k +: 22] ^ {22{negate}}) + 22'(negate);
     end
 
     for (int k = 0; k < 4; k++)
       port_value[16 + k] = panel_terms[22*k +: 22];
+  end
+
+  // PORT REGISTERS
+  // The sum ports are registered before they fan out to the shadow terms,
+  // so their terms load one cycle after the result stage. The panel sums
+  // are flops already and keep loading in the result stage, because they
+  // change every cycle.
+  always_ff @(posedge gated_clk) begin
+    for (int k = 0; k < SUM_PORTS; k++)
+      port_q[k] <= port_value[k];
   end
 
   // SHADOW WRITES
@@ -417,13 +468,18 @@ module projection
     localparam int PORT   = SOURCE / 64;
     localparam int CYCLE  = SOURCE % 64;
 
-    assign shadow_next[GRAM_W*k +: GRAM_W] = port_value[PORT];
-    assign shadow_load[k] = result_valid & (result_cycle == 5'(CYCLE));
+    if (PORT < 16) begin : gen_sum_port
+      assign shadow_next[GRAM_W*k +: GRAM_W] = port_q[PORT];
+      assign shadow_load[k] = port_valid & (port_cycle == 5'(CYCLE));
+    end else begin : gen_panel_port
+      assign shadow_next[GRAM_W*k +: GRAM_W] = port_value[PORT];
+      assign shadow_load[k] = result_valid & (result_cycle == 5'(CYCLE));
+    end
   end
 
   // RELOAD AND SLOT TIMING
-  // The broadcast takes the shadow one cycle after the last result cycle of
-  // the subband, and the slot then lasts SLOT cycles from slot_start.
+  // The broadcast takes the shadow one cycle after the last port load of the
+  // subband, and the slot then lasts SLOT cycles from slot_start.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       reload         <= 1'b0;
@@ -434,8 +490,8 @@ module projection
       slot_timer     <= 6'd0;
       front_idle     <= 1'b1;
     end else begin
-      reload <= result_valid & (result_cycle == 5'(READS - 1));
-      if (result_valid && result_cycle == 5'(READS - 1)) begin
+      reload <= port_valid & (port_cycle == 5'(READS - 1));
+      if (port_valid && port_cycle == 5'(READS - 1)) begin
         reload_subband <= done_info.subband;
         reload_first   <= done_info.first;
         reload_last    <= done_info.last;

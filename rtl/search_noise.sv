@@ -21,7 +21,8 @@ module search_noise (
   logic [8:0]  step_comb;
   logic [3:0]  exponent3;
   logic [11:0] table3;
-  logic [8:0]  step3;
+  logic [8:0]  step_low3;     // a copy for each partial product
+  logic [8:0]  step_high3;
   logic [5:0]  interp3;
   logic [15:0] base4;
   logic [11:0] product_low4;
@@ -79,17 +80,18 @@ module search_noise (
   end
 
   always_ff @(posedge clk) begin
-    exponent3 <= exponent2;
-    table3    <= table_comb;
-    step3     <= step_comb;
-    interp3   <= fraction2[5:0];
+    exponent3  <= exponent2;
+    table3     <= table_comb;
+    step_low3  <= step_comb;
+    step_high3 <= step_comb;
+    interp3    <= fraction2[5:0];
   end
 
   // STAGE 4, PARTIAL PRODUCTS
   always_ff @(posedge clk) begin
     base4         <= {exponent3, table3};
-    product_low4  <= 12'(step3 * interp3[2:0]);
-    product_high4 <= 12'(step3 * interp3[5:3]);
+    product_low4  <= 12'(step_low3 * interp3[2:0]);
+    product_high4 <= 12'(step_high3 * interp3[5:3]);
   end
 
   // STAGE 5, LOG2

@@ -38,6 +38,7 @@ module selector
 
   localparam int ENTRY_W = TAG_W + 6 + 64;     // {tag, h, word}
   localparam int LEVELS  = (LANES == 4) ? 2 : 1;
+  localparam int GROUPS  = 8;                  // data bytes, each with its own copy of the word-0 flag
 
   typedef enum logic [1:0] {
     IDLE,
@@ -76,9 +77,12 @@ module selector
   logic        taken;
 
   logic [63:0] word1_q;
+  logic        rpt_valid_n_q;                  // port flops, stored inverted
+  logic        rpt_last_n_q;
   logic        rpt_valid_q;
   logic        rpt_last_q;
-  logic [63:0] rpt_data_q;
+  logic [GROUPS-1:0] first_word_q;             // word 0 is on the port
+  logic [63:0] rpt_data_n_q;
   logic        second_write_q;
   logic        rbuf_wen_q;
   logic [5:0]  rbuf_waddr_q;
@@ -199,32 +203,54 @@ module selector
   end
 
   // REPORT PORT SLICE
-  // rpt_valid, rpt_data and rpt_last come straight from flops. rpt_ready
-  // selects the next word of the slice, because a word taken at one edge
-  // must not be offered again after it.
+  // rpt_valid, rpt_data and rpt_last come straight from flops. The flops
+  // hold them inverted, because the kit's flops have only an inverting
+  // output and the ports then need no inverter. rpt_ready selects the next
+  // word of the slice, because a word taken at one edge must not be offered
+  // again after it.
+  assign rpt_valid_q = ~rpt_valid_n_q;
+  assign rpt_last_q  = ~rpt_last_n_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      rpt_valid_q <= 1'b0;
-      rpt_last_q  <= 1'b0;
-      sent_q      <= 1'b0;
+      rpt_valid_n_q <= 1'b1;
+      rpt_last_n_q  <= 1'b1;
+      sent_q        <= 1'b0;
     end else begin
       sent_q <= taken & rpt_last_q;
       if (start_report) begin
-        rpt_valid_q <= 1'b1;
-        rpt_last_q  <= 1'b0;
+        rpt_valid_n_q <= 1'b0;
+        rpt_last_n_q  <= 1'b1;
       end else if (taken) begin
-        rpt_valid_q <= ~rpt_last_q;
-        rpt_last_q  <= ~rpt_last_q;
+        rpt_valid_n_q <= rpt_last_q;
+        rpt_last_n_q  <= rpt_last_q;
       end
     end
   end
 
+  // The data flops turn to word 1 when word 0 is taken. Each byte has its
+  // own copy of the word-0 flag, so rpt_ready, which arrives late from the
+  // port, drives a few gates and no enable of 64 flops.
   always_ff @(posedge clk) begin
-    if (start_report) begin
-      rpt_data_q <= word0;
-      word1_q    <= word1;
-    end else if (taken) begin
-      rpt_data_q <= word1_q;
+    if (reset)
+      first_word_q <= '0;
+    else if (start_report)
+      first_word_q <= '1;
+    else
+      first_word_q <= first_word_q & ~{GROUPS{rpt_ready}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_report)
+      word1_q <= word1;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_byte
+    always_ff @(posedge clk) begin
+      if (start_report)
+        rpt_data_n_q[8*g +: 8] <= ~word0[8*g +: 8];
+      else if (first_word_q[g] && rpt_ready)
+        rpt_data_n_q[8*g +: 8] <= ~word1_q[8*g +: 8];
     end
   end
 
@@ -254,7 +280,7 @@ module selector
 
   // OUTPUTS
   assign rpt_valid         = rpt_valid_q;
-  assign rpt_data          = rpt_data_q;
+  assign rpt_data          = ~rpt_data_n_q;
   assign rpt_last          = rpt_last_q;
   assign rbuf_wen          = rbuf_wen_q;
   assign rbuf_waddr        = rbuf_waddr_q;

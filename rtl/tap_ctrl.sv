@@ -50,6 +50,7 @@ module tap_ctrl
   logic [3:0]  ir_shift;
   logic [31:0] dr_shift;
   logic [31:0] dr_capture;
+  logic        sync_reset;     // trst_n, released on tck
   logic        done_sync;
   logic        running_sync;
   logic [NUM_MACROS-1:0] pass_qualified;
@@ -112,9 +113,18 @@ module tap_ctrl
   end
 
   // BIST STATUS SYNCHRONIZERS
+  // The synchronizers take trst_n through a flop, so that the pin reaches
+  // only asynchronous inputs.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      sync_reset <= 1'b1;
+    else
+      sync_reset <= 1'b0;
+  end
+
   sync_2ff #(.WIDTH(2)) u_bist_sync (
     .clk   (tck),
-    .reset (~trst_n),
+    .reset (sync_reset),
     .d     ({bist_running, bist_done}),
     .q     ({running_sync, done_sync})
   );
