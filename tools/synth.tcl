@@ -62,6 +62,9 @@ read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical * -filter {ref_name =~ ICG*}]
 
 # SYNTHESIS
+# Aim at 93% of the period. At the full period the adders were trimmed until the layout
+# estimate just met, and the placed timing then came out 70 ps short on the rotators.
+set_layout_estimate -figures {aim 0.93}
 synthesize -effort high
 report_results
 report_results > $report_dir/synth_results.txt
