@@ -155,7 +155,7 @@ module search_ctrl
   );
 
   assign cfg_offer = cfg_req_sync & ~cfg_ack;
-  assign cfg_take  = cfg_offer & (state == S_IDLE) & port_quiet & ~request_first;
+  assign cfg_take  = cfg_offer & (state == S_IDLE) & port_quiet & ~ingest_enable & ~request_first;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -200,6 +200,8 @@ module search_ctrl
       quiet_count <= quiet_count + 3'd1;
   end
 
+  // The count clears one edge after ingest_enable rises, so a take or a BIST start
+  // also needs ingest_enable low in its own cycle.
   assign port_quiet = (quiet_count == QUIET_CYCLES);
 
   // BIST REQUEST
@@ -220,7 +222,7 @@ module search_ctrl
   );
 
   assign bist_wanted = bist_req_sync & bist_armed;
-  assign bist_accept = bist_wanted & (state == S_IDLE) & port_quiet & ~request_first & ~hold_ack_sync;
+  assign bist_accept = bist_wanted & (state == S_IDLE) & port_quiet & ~ingest_enable & ~request_first & ~hold_ack_sync;
 
   always_ff @(posedge clk) begin
     if (reset)
