@@ -61,6 +61,11 @@ $(FLOW_INPUTS)/cts: $(wildcard $(PROJECT_DIR)/flow/cts.tcl)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@
 
+$(FLOW_INPUTS)/route: $(wildcard $(PROJECT_DIR)/flow/route.tcl)
+	mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/5_2_route.odb
+	touch $@
+
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) synth
@@ -74,7 +79,7 @@ flow-place: flow-floorplan $(FLOW_INPUTS)/place
 flow-cts: flow-place $(FLOW_INPUTS)/cts
 	$(ORFS) cts
 
-flow-route: flow-cts
+flow-route: flow-cts $(FLOW_INPUTS)/route
 	$(ORFS) route
 
 flow-final: flow-route
@@ -102,8 +107,31 @@ flow-synth-count:
 	  python3 $(PROJECT_DIR)/scripts/unit_cells.py $(COUNT_DIR)/lanes$$lanes/timpani_pmi.v timpani_pmi; \
 	done
 
+# ECO
+# flow/eco.tcl runs in laypnr on the final database, since OpenROAD can't read it. Before
+# detailed routing laypnr's repair_timing resizes cells all over the design; -few_cells keeps
+# it to the failing paths, so that an ECO reroutes few nets. One round runs for each SDC, each
+# on the last one's result: the flow's SDC times core_clk and ahb_clk apart, and only the
+# shift SDC times the paths between them, as sign-off does.
+ECO_DIR = $(FLOW_BUILD)/eco
+ECO_SDCS = sdc/flow.sdc sdc/shift.sdc
+ECO_SETUP_MARGIN ?= 0
+ECO_REPAIR_OPTIONS = -few_cells
+.PHONY: flow-eco
+flow-eco: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(ECO_DIR)
+	cd $(PROJECT_DIR) && input=$<; \
+	for sdc in $(ECO_SDCS); do \
+	  log=$(ECO_DIR)/eco_$$(basename $$sdc .sdc).log; \
+	  ECO_INPUT=$$input ECO_SDC=$(PROJECT_DIR)/$$sdc ECO_DIR=$(ECO_DIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    laypnr -exit -threads $(NUM_CORES) flow/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep "^ECO" $$log; \
+	  input=$(ECO_DIR)/7_eco.odb; \
+	done
+
 # SIGN-OFF EARLY CHECK
 .PHONY: flow-early
-flow-early: $(FLOW_BUILD)/3_place.def
+flow-early: $(FLOW_BUILD)/3_place.def views
 	test -f $(PROJECT_DIR)/signoff/timpani_pmi.toml
 	cd $(PROJECT_DIR) && signoff run signoff/timpani_pmi.toml --early $< --out $(FLOW_BUILD)/early
