@@ -5,7 +5,7 @@ include tools/flow.mk
 # LAYOUT STAGES
 # Each stage keeps its database under build/flow and starts again from the first stage whose
 # inputs changed.
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route final eco
 synth: flow-synth
 floorplan: flow-floorplan
 place: flow-place
@@ -13,10 +13,73 @@ cts: flow-cts
 route: flow-route
 final: flow-final $(FLOW_BUILD)/6_final.def
 
+# The ECO repairs what still fails on the routed design and writes build/flow/eco/7_eco.*.
+eco: flow-eco
+
 # DEF VIEWS
 # Sign-off and the open tools read the layout as DEF.
 .PHONY: placed-def
 placed-def: $(FLOW_BUILD)/3_place.def
+
+# MACRO POWER VIEWS
+# Power and IR read the macros' Liberty without its power groups, and every target that runs
+# sign-off makes them first.
+VIEWS_DIR = build/views
+VIEW_MACROS = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+.PHONY: views
+views: $(VIEW_MACROS:%=$(VIEWS_DIR)/%.lib)
+
+$(VIEWS_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/macro_views.py
+	python3 scripts/macro_views.py $(VIEWS_DIR) $<
+
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+
+# BUMPS AND STATIC IR DROP
+# signoff/bumps.toml is committed: make bumps writes it anew from the final DEF. ir-drop
+# places the bumps on that DEF again and fails where the committed file differs.
+IR_DIR = $(FLOW_BUILD)/ir
+.PHONY: bumps ir-drop
+bumps: $(FLOW_BUILD)/6_final.def
+	python3 scripts/bumps.py $< signoff/bumps.toml
+
+ir-drop: $(FLOW_BUILD)/6_final.def $(FINAL_SPEF) views
+	mkdir -p $(IR_DIR)
+	python3 scripts/bumps.py $< $(IR_DIR)/bumps.toml --vsrc $(IR_DIR)/vsrc
+	diff -I '^#' signoff/bumps.toml $(IR_DIR)/bumps.toml > /dev/null \
+	  || { echo "signoff/bumps.toml does not match $<: run make bumps"; exit 1; }
+	DEF_FILE=$< SPEF_FILE=$(FINAL_SPEF) VSRC_DIR=$(IR_DIR)/vsrc VIEWS_DIR=$(VIEWS_DIR) REPORT_DIR=$(IR_DIR) \
+	  openroad -exit -no_init -threads 6 scripts/ir_drop.tcl > $(IR_DIR)/ir_drop.log 2>&1 \
+	  || { tail -5 $(IR_DIR)/ir_drop.log; exit 1; }
+	grep '^Power:' $(IR_DIR)/ir_drop.log
+	cat $(IR_DIR)/ir_drop.txt
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# core_clk insertion delay in func and capture at every corner, and the SLVT share, on the
+# final layout.
+CHECK_DIR = $(FLOW_BUILD)/checks
+INSERTION_LIMIT_PS ?= 380
+SLVT_LIMIT_PCT ?= 35
+.PHONY: check-insertion check-vt-share
+check-insertion: $(FINAL_NETLIST) $(FINAL_SPEF)
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for mode in func capture; do \
+	  for corner in slow typical fast; do \
+	    rm -f $(CHECK_DIR)/insertion_$${mode}_$$corner.txt; \
+	    MODE=$$mode CORNER=$$corner NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) \
+	      LIMIT_PS=$(INSERTION_LIMIT_PS) REPORT_DIR=$(CHECK_DIR) \
+	      sta -exit -threads 4 scripts/check_insertion.tcl > $(CHECK_DIR)/insertion_$${mode}_$$corner.log 2>&1 \
+	      || status=1; \
+	    cat $(CHECK_DIR)/insertion_$${mode}_$$corner.txt 2>/dev/null \
+	      || { echo "$$mode $$corner: no result, see $(CHECK_DIR)/insertion_$${mode}_$$corner.log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+check-vt-share: $(FINAL_NETLIST)
+	scripts/vt_share.sh $< $(SLVT_LIMIT_PCT)
 
 # CELL COUNTS BY UNIT, AT LANES=4 AND LANES=2
 .PHONY: synth-count
@@ -35,3 +98,19 @@ layout-png: $(FLOW_BUILD)/3_place.def
 	DEF_FILE=$< PNG_FILE=runs/timpani_pmi_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/layout_png.tcl
 include tools/checks.mk
+
+# CONTINUOUS INTEGRATION
+# Each sign-off subset gets its own output folder, because a run empties its folder.
+SIGNOFF_CONFIG = signoff/timpani_pmi.toml
+
+.PHONY: ci model-test function-signoff layout-signoff
+model-test:
+	python3 -m unittest discover -s model
+
+function-signoff: views
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+layout-signoff: final views
+	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,placement,macros,grid,routing,slack --out build/signoff/layout
+
+ci: model-test function-signoff xcheck xcheck-bad final early check-floorplan layout-signoff equiv scan-sim scan-sim-bad

@@ -31,6 +31,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.10
@@ -47,6 +48,7 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

@@ -1,6 +1,7 @@
 # CLOCK TREE SETTINGS
 set ::clock_root_master BUFx16f_ASAP7_75t_L
 set ::clock_macro_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set ::clock_macro_buffer BUFx12f_ASAP7_75t_L  ;# a macro clock pin is 25 fF, the load of some 40 flops
 
 proc clock_block {} {
   return [ord::get_db_block]
@@ -84,11 +85,63 @@ proc nearest_register {net location} {
   return $best
 }
 
+# After the tree each macro clock pin gets a buffer of its own, driven from the net above the
+# leaf buffer of its register and placed beside the pin. Hung on the leaf net itself, the
+# pin and its wire clocked the macros 30 to 100 ps after their registers, which cost hold
+# buffers on every macro input and broke the insertion cap. A buffer of the leaf's own size
+# (BUFx4 at some banks) was still 70 ps slow there.
 proc hang_macro_clock_pins {} {
+  set block [clock_block]
+  set index 0
   foreach entry $::clock_macro_pins {
     lassign $entry iterm register
-    $iterm connect [$register getNet]
+    set leaf [$register getNet]
+    set driver [net_driver $leaf]
+    set input [expr {$driver eq "" ? "NULL" : [[$driver getInst] findITerm A]}]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      $iterm connect $leaf
+      continue
+    }
+    set master [[ord::get_db] findMaster $::clock_macro_buffer]
+    set buffer [odb::dbInst_create $block $master "clock_macro_buffer_$index"]
+    set net [odb::dbNet_create $block "clock_macro_net_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    place_beside_pin $buffer $iterm
+    $buffer setDoNotTouch 1
+    incr index
   }
+  global_connect
+  puts "Clock: $index macro clock pins driven by buffers of their own"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Outside the macro's halo, on the side of the pin; detailed placement legalizes it later.
+proc place_beside_pin {buffer iterm} {
+  set macro [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set gap [expr {2 * [[clock_block] getDbUnitsPerMicron]}]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+    set x [expr {[$macro xMin] - $gap - $width}]
+  } else {
+    set x [expr {[$macro xMax] + $gap}]
+  }
+  $buffer setLocation $x [expr {$pin_y - $height / 2}]
+  $buffer setPlacementStatus PLACED
 }
 
 # STEP

@@ -5,7 +5,7 @@ set ::floorplan_margin 2.16              ;# die edge to core, for pins and the r
 set ::bank_band_share 0.8                ;# banks fill the western four fifths
 set ::bank_channel_min 6.0               ;# shared pin channel between two banks
 set ::macro_halo 1.0                     ;# keep-out of rows around every macro
-set ::acc_channel 8.0                    ;# pin channel between a lane's two accumulators
+set ::acc_channel 12.0                   ;# pin channel between a lane's two accumulators, with room for hold buffers
 set ::back_gap 0.6                       ;# between the backs of two macros
 set ::north_gap 0.54                     ;# keeps the top pins of flipped macros off the core edge
 
@@ -93,7 +93,30 @@ proc place_macro_at {inst x y orient} {
   set y [expr {min(max($y, $core_y0), $core_y1 - $height)}]
   set x [expr {$core_x0 + floor(($x - $core_x0) / 0.054 + 1e-6) * 0.054}]
   set y [expr {$core_y0 + floor(($y - $core_y0) / 0.27 + 1e-6) * 0.27}]
+  if {[string match fakeregfile* [$master getName]] && $orient in {R0 MX}} {
+    set x [between_m5_tracks $x $core_x0 [expr {$core_x1 - $width}]]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
+
+# The register files' pins lie at a 0.144 um pitch, twice as dense as the banks', on their
+# west edge when placed R0 or MX. With the pins a quarter track off the M5 tracks the router
+# left 287 violations at one of them, and with the pins centred between two tracks it left
+# few, so such a macro moves by whole sites to the nearest place that centres them so.
+proc between_m5_tracks {x lowest highest} {
+  set block [floorplan_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridX] first second
+  set origin [to_microns $first]
+  set pitch [to_microns [expr {$second - $first}]]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set candidate [expr {$x + $step * 0.054}]
+    set phase [expr {fmod($candidate + 0.012 - $origin, $pitch) / $pitch}]
+    if {abs($phase - 0.5) < 0.01 && $candidate >= $lowest && $candidate <= $highest} {
+      return $candidate
+    }
+  }
+  error "no site puts the pins between M5 tracks near x = $x"
 }
 
 # Covariance banks: two rows of ten along the north and south edges of the western four

@@ -8,7 +8,7 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
 read_def $::env(DEF_FILE)
 
 # Cells, macros and pins; the power grid and the routing would hide the placement.
-save_image -width 1600 \
+save_image -width [expr {[info exists ::env(PNG_WIDTH)] ? $::env(PNG_WIDTH) : 1600}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

@@ -1,11 +1,14 @@
-include = "signoff/timpani_pmi.limits.toml"
+include = ["signoff/timpani_pmi.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/timpani_pmi.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/results/asap7/timpani_pmi/base/6_final.gds"
+synth = "$flow/synth/timpani_pmi.v"
+def = "$flow/6_final.def"
+gds = "$flow/results/asap7/timpani_pmi/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -29,23 +32,43 @@ name = "tap"
 sdc = ["sdc/tap.sdc"]
 
 # MACROS
+# The kit has one typical Liberty for each macro. Sign-off reads copies without its power
+# groups (make views), so that each macro draws only its power.macro_mw.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
 
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["ahb_hsize", "ahb_hburst", "ahb_hprot"]
-reason = "every AHB access is taken as a single 32-bit word transfer, so size, burst and protection are not used"
+names = ["ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every AHB access is taken as a single 32-bit word transfer at haddr[11:2], so size, burst, protection, the byte address and the SEQ/NONSEQ distinction are not used"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register is wider than 16 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave always answers OKAY; unmapped and read-only writes are ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "DLLx1 lockup latches where a scan chain crosses between core_clk and ahb_clk"
 
 # SCAN
 [[inserted]]
@@ -53,3 +76,60 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cfg_req", "u_ahb_regs.buf_hold_ack", "u_search_ctrl.cfg_ack", "u_search_ctrl.core_busy", "u_search_ctrl.core_cfg_valid", "u_search_ctrl.last_code", "u_search_ctrl.report_count_gray", "u_search_ctrl.buf_hold", "u_search_ctrl.bist_done", "u_search_ctrl.bist_running", "u_tap_ctrl.bist_req"]
+reason = "four-phase handshakes (configuration, buffer hold, BIST request and done), status levels, and the Gray-coded report count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+to = ["u_ahb_regs.u_core_reset_sync.stage1"]
+reason = "the core-in-reset flag, which clears the AHB copy of the report count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_report_buf.u_clock_mux.ahb_enable", "u_report_buf.u_clock_mux.ahb_request"]
+reason = "glitch-free clock mux: each side's enable is synchronized into the other clock before it switches"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cfg_data"]
+reason = "the configuration set is held unchanged from the request until the acknowledge, and the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.mbist_pass"]
+reason = "the pass bits are held while done is high, and the TAP captures them only on its synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func", "bist", "tap"]
+reason = "core reset synchronizer: asserted with the pin, released on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 reset, asynchronous on every TAP flop as the standard requires; it is released while TMS holds the controller in Test-Logic-Reset, so no flop changes on the release"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["capture"]
+reason = "in capture mode test_mode clears the reset synchronizer from the pin, so scan controls the core reset directly"
+
+[[crossing]]
+scheme = "other"
+from = ["u_report_buf.u_ram.bist_en_q", "u_report_buf.u_ram.bist_read_q", "u_report_buf.u_ram.bist_addr_q", "u_report_buf.u_ram.u_macro.rdata_out"]
+modes = ["func", "capture", "tap"]
+reason = "BIST drives the report buffer's read port only while the read clock mux selects core_clk; with ahb_clk selected these paths are idle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_regs.rbuf_ren", "u_ahb_regs.rbuf_raddr", "u_report_buf.u_ram.u_macro.rdata_out"]
+modes = ["bist"]
+reason = "while BIST holds the report buffer on core_clk, the AHB side has acknowledged the hold and issues no read"

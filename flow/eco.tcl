@@ -1,0 +1,144 @@
+# ECO SETTINGS
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set eco_dir $::env(ECO_DIR)
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin 2
+
+# LIBRARIES
+define_corners slow fast
+foreach {corner stem} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${stem}_nldm_*.lib.gz] 0]
+    }
+    read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${stem}_nldm_*.lib] 0]
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+# ROUTED DESIGN
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+proc time_routed_design {stem} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::eco_dir/$stem.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::eco_dir/$stem.spef
+  }
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "ECO %s, %s: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    [file tail $::env(ECO_SDC)] $stem $setup $hold]
+  return [list $setup $hold]
+}
+
+proc write_result {} {
+  write_db $::eco_dir/7_eco.odb
+  write_def $::eco_dir/7_eco.def
+  write_verilog $::eco_dir/7_eco.v
+}
+
+# NOTHING TO DO
+# A layout that meets setup and hold at both corners is written out as it came in.
+lassign [time_routed_design before] setup hold
+if {$setup >= $setup_margin && $hold >= 0} {
+  puts "ECO: no setup or hold violation, the layout is unchanged"
+  write_result
+  exit
+}
+
+# SNAPSHOT
+# Masters, places and nets of every instance, to find the nets that the repair touches.
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+# REPAIR
+# Filler cells come out first, so that buffers and larger cells find room; they go back at
+# the end. The router's own options that keep the repair to the failing paths come from
+# ECO_REPAIR_OPTIONS.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+set repair_options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : ""}]
+if {$setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$repair_options
+}
+if {$hold < 0} {
+  repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+}
+detailed_placement
+check_placement -verbose
+
+# TOUCHED NETS
+# Every net on a new, resized or moved instance, or on one that was removed, loses its wires
+# and is routed again.
+set touched [dict create]
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq $state} {
+    dict unset before $name
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+  dict unset before $name
+}
+dict for {name entry} $before {
+  foreach net [lindex $entry 2] {
+    dict set touched $net 1
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: [dict size $touched] nets touched, $rerouted of them lose their wires"
+
+# ROUTE
+global_route -end_incremental
+detailed_route -output_drc $eco_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set fillers {}
+foreach vt {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+time_routed_design after
+write_result
+
+set markers [regexp -all -line {^violation type} [read [open $eco_dir/7_eco_drc.rpt]]]
+puts "ECO: $markers router violations left"
+if {$markers > 0} {
+  exit 1
+}
