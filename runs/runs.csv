@@ -1,0 +1,9 @@
+run,commit_or_state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,note
+layout-0,a21617d,route,-18.7,-1712.0,5.7,31,0,56687,116975,first routed layout; setup at global route; 16650 hold buffers after the tree; vectorless IR 30% at 856 mW
+layout-1,2c72c62 + grid and clock changes,route,,,,,6,58118,120285,pipelined RTL; M5 every 2.7 um and dense M8/M9 mesh; macro clock buffers; shorts at an accumulator stopped extraction
+layout-2,layout-1 + M5 kept off macro pin edges,route,14.7,0.0,10.0,,6,58118,120285,same six markers at the accumulator pins; channel at 69% of its rows
+layout-3,layout-2 + 12 um accumulator channel,route,,,,56,287,58118,120285,accumulator pins a quarter track off M5
+layout-4,layout-3 + pins between M5 tracks,floorplan,,,,,,58118,120285,stopped: report buffer pushed off the core
+layout-5,layout-4 + search both ways,route,22.3,0.0,10.0,,0,58118,120285,IR 1.82% VDD 1.32% VSS at 162.5 mW; insertion 388.1 ps at SS (bank 17 behind a BUFx4)
+layout-6,layout-5 + BUFx12f at every macro clock pin,route,19.9,0.0,10.0,62,3,58118,120285,three markers at one accumulator pin
+layout-7,layout-6 + route clean-up,final,18.0,0.0,6.3,62,0,58118,120285,extracted timing at SS and FF; IR 1.82% VDD 1.36% VSS; insertion 366.9 ps; SLVT 10.9% of 151114; ECO no-op
