@@ -246,7 +246,9 @@ trst_n         1 tck cycle          the TAP returns to Test-Logic-Reset and the 
                                     request falls; a run in progress completes
 =============  ===================  ===================================================
 
-While core_rst_n is low, cov_ready and rpt_valid are low. While ahb_rst_n is
+trst_n must be released with tms high, so that the TAP stays in
+Test-Logic-Reset on the first tck edge after the release. While core_rst_n
+is low, cov_ready and rpt_valid are low. While ahb_rst_n is
 low the slave answers no transfer. The minimum lengths cover the two-flop
 synchronizers of the other domains, so each side sees the other's reset.
 
