@@ -7,3 +7,4 @@ layout-4,layout-3 + pins between M5 tracks,floorplan,,,,,,58118,120285,stopped: 
 layout-5,layout-4 + search both ways,route,22.3,0.0,10.0,,0,58118,120285,IR 1.82% VDD 1.32% VSS at 162.5 mW; insertion 388.1 ps at SS (bank 17 behind a BUFx4)
 layout-6,layout-5 + BUFx12f at every macro clock pin,route,19.9,0.0,10.0,62,3,58118,120285,three markers at one accumulator pin
 layout-7,layout-6 + route clean-up,final,18.0,0.0,6.3,62,0,58118,120285,extracted timing at SS and FF; IR 1.82% VDD 1.36% VSS; insertion 366.9 ps; SLVT 10.9% of 151114; ECO no-op
+signoff-full2,ab733bd + flow scripts of 00:28,signoff,15.8,0.0,-93.3,,0,58118,120460,first whole sign-off run (flow8 layout): SIGNOFF FAIL on mutants crossings slack(hold shift/bist) electrical(scan_out buffers) record; power 149.2 mW; IR fed at M9 pins 0.65%
