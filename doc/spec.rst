@@ -440,6 +440,15 @@ LANES  cells, um2    cells, macros  outline     width x height
 4      about 16,500  31,902 um2     50,600 um2  276 x 184 um
 =====  ============  =============  ==========  ==============
 
+The plan's estimate was low (see Sizing). The floorplan script computes the
+outline from the synthesized netlist with every flop counted as its scan
+flop. At two lanes that is 21,128 um2 of cells, so 36,530 um2 with the
+macros, 57,984 um2 at 63%, and a core of 295.27 x 196.83 um once snapped to
+the rows and sites (58,118 um2). With the 2.16 um margin on each side the die
+is 299.592 x 201.150 um (60,263 um2). Layout adds hold buffers, the clock
+tree and repair, so the routed cell utilization is about 68%. This outline
+becomes fixed when RTL freeze is declared, which has not happened yet.
+
 The first cut below is for two lanes and is refined from the placed design.
 Macros are placed by the data flow.
 
