@@ -108,23 +108,27 @@ flow-synth-count:
 	done
 
 # ECO
-# flow/eco.tcl runs in laypnr on the final database, since OpenROAD can't read it. Before
-# detailed routing laypnr's repair_timing resizes cells all over the design; -few_cells keeps
-# it to the failing paths, so that an ECO reroutes few nets. One round runs for each SDC, each
-# on the last one's result: the flow's SDC times core_clk and ahb_clk apart, and only the
-# shift SDC times the paths between them, as sign-off does.
+# flow/eco.tcl runs in laypnr on the final database, since OpenROAD can't read it. One round
+# runs for each SDC, each on the last one's result: the flow's SDC times core_clk and ahb_clk
+# apart, only the shift SDC times the paths between them, and only the bist SDC clocks the
+# report buffer's read port from core_clk, as sign-off does.
+# Before detailed routing laypnr's repair_timing resizes cells all over the design, and its
+# hold repair pads every end that meets hold narrowly. -few_cells and -hold_missed_only keep
+# an ECO to the failing paths, so that it reroutes few nets, and -hold_beyond aims the failing
+# ends 10 ps past zero.
 ECO_DIR = $(FLOW_BUILD)/eco
-ECO_SDCS = sdc/flow.sdc sdc/shift.sdc
+ECO_SDCS = sdc/flow.sdc sdc/shift.sdc sdc/bist.sdc
 ECO_SETUP_MARGIN ?= 0
-ECO_REPAIR_OPTIONS = -few_cells
+ECO_SETUP_OPTIONS = -few_cells
+ECO_HOLD_OPTIONS = -hold_missed_only -hold_beyond 10
 .PHONY: flow-eco
 flow-eco: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(ECO_DIR)
-	cd $(PROJECT_DIR) && input=$<; \
+	cd $(PROJECT_DIR) && input=$<; round=0; \
 	for sdc in $(ECO_SDCS); do \
-	  log=$(ECO_DIR)/eco_$$(basename $$sdc .sdc).log; \
+	  round=$$((round + 1)); log=$(ECO_DIR)/eco_$${round}_$$(basename $$sdc .sdc).log; \
 	  ECO_INPUT=$$input ECO_SDC=$(PROJECT_DIR)/$$sdc ECO_DIR=$(ECO_DIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    laypnr -exit -threads $(NUM_CORES) flow/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep "^ECO" $$log; \
 	  input=$(ECO_DIR)/7_eco.odb; \
