@@ -88,8 +88,8 @@ proc nearest_register {net location} {
 # After the tree each macro clock pin gets a buffer of its own, driven from the net above the
 # leaf buffer of its register and placed beside the pin. Hung on the leaf net itself, the
 # pin and its wire clocked the macros 30 to 100 ps after their registers, which cost hold
-# buffers on every macro input and broke the insertion cap. A buffer of the leaf's own size
-# (BUFx4 at some banks) was still 70 ps slow there.
+# buffers on every macro input and broke the insertion cap. With a buffer of the leaf's own
+# size, two banks got a BUFx4 and were still clocked about 40 ps after their registers.
 proc hang_macro_clock_pins {} {
   set block [clock_block]
   set index 0

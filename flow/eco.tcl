@@ -3,7 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 set eco_dir $::env(ECO_DIR)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set hold_margin 2
+set hold_margin 0
 
 # LIBRARIES
 define_corners slow fast
@@ -71,17 +71,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # REPAIR
 # Filler cells come out first, so that buffers and larger cells find room; they go back at
-# the end. The router's own options that keep the repair to the failing paths come from
-# ECO_REPAIR_OPTIONS.
+# the end. The repair keeps the extracted parasitics: with wires estimated from the global
+# route it saw a -1.5 ps hold miss as met. The router's own options come from
+# ECO_SETUP_OPTIONS and ECO_HOLD_OPTIONS: left to itself, its hold repair also pads every end
+# that meets hold narrowly, which gave 2,609 buffers for 36 failing ends.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
-set repair_options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : ""}]
+set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
+set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
 if {$setup < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$repair_options
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$setup_options
 }
 if {$hold < 0} {
-  repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 }
 detailed_placement
 check_placement -verbose

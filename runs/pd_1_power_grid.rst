@@ -96,11 +96,23 @@ The first grid's figures are from the first layout at 165.5 mW. Layout-5
 read the same within 0.3 mV. The flow's vectorless report on layout-7 now
 reads 2.8% at 699 mW with its own sources, against 30% before.
 
+Sign-off
+--------
+
+``signoff run signoff/timpani_pmi.toml --only power,ir`` on layout-7, with
+the bumps of ``signoff/bumps.toml`` as sources, passed. The bench's workload
+on the final netlist gave 150.1 mW (47.5 mW of it in the macros), a little
+under our 162.5 mW, and the drops agree with ours at the same VDD spot:
+
+.. code-block:: text
+
+   drop/VDD  1.6194 % (at most 2.4), 11.3 mV at _166465_ (282.339, 32.13)
+   drop/VSS  1.3841 % (at most 2.4), 9.69 mV at clkbuf_4_13__f__027727_ (282.474, 183.06)
+   note: static, with ideal supplies: VDD at the 12 points of power.sources; VSS at the 12 points of power.sources
+
 Not checked
 -----------
 
-- Sign-off's own power and ir checks need the bench's workload on the final
-  netlist; see the run record of the sign-off subset for whether they ran.
-- The 20% toggle rate is our assumption for the peak. Sign-off's workload
-  may give more or less, and the drop scales with it.
+- The 20% toggle rate is our assumption for the peak. The bench's workload
+  gave less, and a heavier one would drop more in proportion.
 - Current density (no limit in the kit) and the drop inside the macros.

@@ -8,3 +8,5 @@ layout-5,layout-4 + search both ways,route,22.3,0.0,10.0,,0,58118,120285,IR 1.82
 layout-6,layout-5 + BUFx12f at every macro clock pin,route,19.9,0.0,10.0,62,3,58118,120285,three markers at one accumulator pin
 layout-7,layout-6 + route clean-up,final,18.0,0.0,6.3,62,0,58118,120285,extracted timing at SS and FF; IR 1.82% VDD 1.36% VSS; insertion 366.9 ps; SLVT 10.9% of 151114; ECO no-op
 signoff-full2,ab733bd + flow scripts of 00:28,signoff,15.8,0.0,-93.3,,0,58118,120460,first whole sign-off run (flow8 layout): SIGNOFF FAIL on mutants crossings slack(hold shift/bist) electrical(scan_out buffers) record; power 149.2 mW; IR fed at M9 pins 0.65%
+eco-1,layout-7 + make eco (flow shift bist),eco,23.2,0.0,5.1,,0,58118,120285,sign-off slack subset: all modes met; shift round added 80 hold buffers for 36 ahb-to-core handshake ends
+signoff-pd-ir,layout-7,signoff,,,,,,58118,120285,sign-off power and ir subset with the bumps: 150.1 mW workload; drop VDD 1.62% VSS 1.38%; pass

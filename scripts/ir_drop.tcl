@@ -150,9 +150,11 @@ foreach net {VDD VSS} {
     -voltage_file $report_dir/$net.voltage.csv -error_file $report_dir/$net.errors.txt
   set worst 0.0
   set worst_row ""
+  set rows 0
   set stream [open $report_dir/$net.voltage.csv]
   gets $stream
   while {[gets $stream line] >= 0} {
+    incr rows
     set fields [split $line ,]
     set volts [lindex $fields end]
     set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
@@ -163,7 +165,7 @@ foreach net {VDD VSS} {
   }
   close $stream
   set pct [expr {100.0 * $worst / $supply}]
-  set verdict [expr {$pct <= $limit_pct ? "pass" : "FAIL"}]
+  set verdict [expr {$rows > 0 && $pct <= $limit_pct ? "pass" : "FAIL"}]
   if {$verdict ne "pass"} {
     set failed 1
   }
