@@ -26,22 +26,15 @@ xcheck-bad:
 
 # DFT INPUTS
 # The scan simulation and the equivalence proof take copies of the flow's last netlist and
-# chain order file. The final netlist is used where the last stage ran after routing, and
-# otherwise one is written from the routed database.
+# chain order file.
 DFT_DIR = $(PROJECT_DIR)/build/dft
 DFT_NETLIST = $(DFT_DIR)/netlist.v
 DFT_CHAINS = $(DFT_DIR)/scan_chains.tsv
 
 .PHONY: dft-inputs
-dft-inputs:
+dft-inputs: $(FINAL_NETLIST)
 	mkdir -p $(DFT_DIR)
-	if [ $(FLOW_RESULTS)/6_final.v -nt $(FLOW_RESULTS)/5_route.odb ]; then \
-	  cp $(FLOW_RESULTS)/6_final.v $(DFT_NETLIST); \
-	else \
-	  ODB_FILE=$(FLOW_RESULTS)/5_route.odb VERILOG_FILE=$(DFT_NETLIST) \
-	    laypnr -exit $(PROJECT_DIR)/tools/write_netlist.tcl > $(DFT_DIR)/netlist.log 2>&1 \
-	    || { tail -5 $(DFT_DIR)/netlist.log; exit 1; }; \
-	fi
+	cp $(FINAL_NETLIST) $(DFT_NETLIST)
 	cp $(FLOW_RESULTS)/scan_chains.tsv $(DFT_CHAINS)
 	head -1 $(DFT_NETLIST)
 

@@ -116,23 +116,47 @@ flow-synth-count:
 # hold repair pads every end that meets hold narrowly. -few_cells and -hold_missed_only keep
 # an ECO to the failing paths, so that it reroutes few nets, and -hold_beyond aims the failing
 # ends 10 ps past zero.
-ECO_DIR = $(FLOW_BUILD)/eco
+# The result is the layout's last stage: FLOW_VARIANT eco holds its database, DEF, netlist,
+# SPEF and the GDS that the stock merge step streams from that DEF.
+ECO_DIR = $(FLOW_BUILD)/eco_rounds
+FINAL_DIR = $(FLOW_BUILD)/results/asap7/timpani_pmi/eco
+FINAL_ODB = $(FINAL_DIR)/6_final.odb
+FINAL_DEF = $(FINAL_DIR)/6_final.def
+FINAL_NETLIST = $(FINAL_DIR)/6_final.v
+FINAL_SPEF = $(FINAL_DIR)/6_final.spef
+FINAL_GDS = $(FINAL_DIR)/6_final.gds
 ECO_SDCS = sdc/flow.sdc sdc/shift.sdc sdc/bist.sdc
 ECO_SETUP_MARGIN ?= 0
 ECO_SETUP_OPTIONS = -few_cells
 ECO_HOLD_OPTIONS = -hold_missed_only -hold_beyond 10
-.PHONY: flow-eco
-flow-eco: $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(ECO_DIR)
+.PHONY: flow-eco flow-eco-gds
+flow-eco: $(FINAL_ODB)
+flow-eco-gds: $(FINAL_GDS)
+
+$(FINAL_ODB): $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(addprefix $(PROJECT_DIR)/,$(ECO_SDCS)) $(SDC_SOURCES)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR) $(FINAL_DIR)
+	rm -f $(FINAL_DIR)/6_final.*
 	cd $(PROJECT_DIR) && input=$<; round=0; \
 	for sdc in $(ECO_SDCS); do \
 	  round=$$((round + 1)); log=$(ECO_DIR)/eco_$${round}_$$(basename $$sdc .sdc).log; \
-	  ECO_INPUT=$$input ECO_SDC=$(PROJECT_DIR)/$$sdc ECO_DIR=$(ECO_DIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  ECO_INPUT=$$input ECO_SDC=$(PROJECT_DIR)/$$sdc ECO_DIR=$(ECO_DIR) ECO_OUTPUT=$(ECO_DIR)/7_eco \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" \
+	    ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    laypnr -exit -threads $(NUM_CORES) flow/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep "^ECO" $$log; \
 	  input=$(ECO_DIR)/7_eco.odb; \
 	done
+	for ext in def v spef; do cp $(ECO_DIR)/7_eco.$$ext $(FINAL_DIR)/6_final.$$ext; done
+	cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_DIR)/6_final.sdc
+	cp $(ECO_DIR)/7_eco.odb $@
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_ODB)
+
+$(FINAL_GDS): $(FINAL_ODB)
+	mkdir -p $(FLOW_BUILD)/logs/asap7/timpani_pmi/eco
+	$(ORFS) FLOW_VARIANT=eco do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	ls -l $@
 
 # SIGN-OFF EARLY CHECK
 .PHONY: flow-early
