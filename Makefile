@@ -11,9 +11,10 @@ floorplan: flow-floorplan
 place: flow-place
 cts: flow-cts
 route: flow-route
-final: flow-final $(FLOW_BUILD)/6_final.def
+final: flow-final
+	$(MAKE) --no-print-directory flow-eco-gds
 
-# The ECO repairs what still fails on the routed design and writes build/flow/eco/7_eco.*.
+# The ECO repairs what still fails on the routed design. Its result is the final layout.
 eco: flow-eco
 
 # DEF VIEWS
@@ -33,18 +34,15 @@ views: $(VIEW_MACROS:%=$(VIEWS_DIR)/%.lib)
 $(VIEWS_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/macro_views.py
 	python3 scripts/macro_views.py $(VIEWS_DIR) $<
 
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
-FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
-
 # BUMPS AND STATIC IR DROP
 # signoff/bumps.toml is committed: make bumps writes it anew from the final DEF. ir-drop
 # places the bumps on that DEF again and fails where the committed file differs.
 IR_DIR = $(FLOW_BUILD)/ir
 .PHONY: bumps ir-drop
-bumps: $(FLOW_BUILD)/6_final.def
+bumps: $(FINAL_DEF)
 	python3 scripts/bumps.py $< signoff/bumps.toml
 
-ir-drop: $(FLOW_BUILD)/6_final.def $(FINAL_SPEF) views
+ir-drop: $(FINAL_DEF) $(FINAL_SPEF) views
 	mkdir -p $(IR_DIR)
 	python3 scripts/bumps.py $< $(IR_DIR)/bumps.toml --vsrc $(IR_DIR)/vsrc
 	diff -I '^#' signoff/bumps.toml $(IR_DIR)/bumps.toml > /dev/null \
@@ -108,9 +106,19 @@ model-test:
 	python3 -m unittest discover -s model
 
 function-signoff: views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 layout-signoff: final views
 	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,placement,macros,grid,routing,slack --out build/signoff/layout
+
+# WHOLE SIGN-OFF
+# The whole run, on the final layout, and the project's own target scripts beside it.
+SIGNOFF_OUT = build/signoff/full
+SIGNOFF_ARGS ?=
+.PHONY: signoff project-checks
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+project-checks: check-floorplan check-insertion check-vt-share ir-drop scan-sim scan-sim-bad equiv
 
 ci: model-test function-signoff xcheck xcheck-bad final early check-floorplan layout-signoff equiv scan-sim scan-sim-bad

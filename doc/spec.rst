@@ -592,6 +592,16 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/``.
 together with the project's own scripts. The flat timing check across a hierarchy does not
 apply, because the block is flat with one level.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stood for the first whole sign-off run
+(``runs/signoff_full2.rst``). None of that run's misses called for an RTL change:
+test-mode hold and the scan output buffers were layout faults, and the mutant
+survivors called for better tests. From the freeze on, an RTL change needs a reason
+from a sign-off report, a review finding or a failing test, and the change and its
+reason are entered in Design review.
+
 This document claims no measured figure. Measured results are kept in the
 README and in ``runs/``, and figures that rest on the macros' typical-only
 views are marked there as estimates.

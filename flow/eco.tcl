@@ -41,10 +41,12 @@ proc time_routed_design {stem} {
   return [list $setup $hold]
 }
 
-proc write_result {} {
-  write_db $::eco_dir/7_eco.odb
-  write_def $::eco_dir/7_eco.def
-  write_verilog $::eco_dir/7_eco.v
+proc write_result {stem} {
+  set output $::env(ECO_OUTPUT)
+  write_db $output.odb
+  write_def $output.def
+  write_verilog $output.v
+  file copy -force $::eco_dir/$stem.spef $output.spef
 }
 
 # NOTHING TO DO
@@ -52,7 +54,7 @@ proc write_result {} {
 lassign [time_routed_design before] setup hold
 if {$setup >= $setup_margin && $hold >= 0} {
   puts "ECO: no setup or hold violation, the layout is unchanged"
-  write_result
+  write_result before
   exit
 }
 
@@ -126,6 +128,35 @@ puts "ECO: [dict size $touched] nets touched, $rerouted of them lose their wires
 # ROUTE
 global_route -end_incremental
 detailed_route -output_drc $eco_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The router can leave a few markers at a macro pin that a new buffer's net reaches. The
+# nets in the markers lose their wires and are routed again from new guides, up to twice.
+proc marker_nets {report} {
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read [open $report]]] {
+    if {$name ni {VDD VSS}} {
+      lappend nets $name
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  set nets [marker_nets $eco_dir/7_eco_drc.rpt]
+  if {[llength $nets] == 0} {
+    break
+  }
+  puts "ECO: [llength $nets] nets with router violations are routed again: $nets"
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $eco_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 set fillers {}
 foreach vt {L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -137,7 +168,7 @@ global_connect
 check_placement -verbose
 
 time_routed_design after
-write_result
+write_result after
 
 set markers [regexp -all -line {^violation type} [read [open $eco_dir/7_eco_drc.rpt]]]
 puts "ECO: $markers router violations left"

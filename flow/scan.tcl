@@ -185,18 +185,35 @@ proc scan_chains_by_band {} {
   return $chains
 }
 
-# A chain may not end on a synchronizer's first stage, whose output would then reach a port.
+# No synchronizer's first stage may end a chain, whose output would then reach a port, or
+# end a clock domain's run within it, where it would also drive the lockup latch. The last
+# other flop of the run takes its place at the end.
+proc is_first_stage {member} {
+  return [regexp $::scan_first_stage [[lindex $member 0] getName]]
+}
+
 proc end_off_first_stage {members} {
-  set last [expr {[llength $members] - 1}]
-  for {set k $last} {$k > 0} {incr k -1} {
-    if {![regexp $::scan_first_stage [[lindex $members $k 0] getName]]} {
-      break
+  set ends {}
+  set count [llength $members]
+  for {set k 0} {$k < $count} {incr k} {
+    if {$k == $count - 1 || [lindex $members $k 1] ne [lindex $members [expr {$k + 1}] 1]} {
+      lappend ends $k
     }
   }
-  if {$k != $last} {
-    set tail [lindex $members $k]
-    set members [lreplace $members $k $k]
-    lappend members $tail
+  foreach last $ends {
+    set clock [lindex $members $last 1]
+    for {set k $last} {$k >= 0 && [lindex $members $k 1] eq $clock} {incr k -1} {
+      if {![is_first_stage [lindex $members $k]]} {
+        break
+      }
+    }
+    if {$k < 0 || [lindex $members $k 1] ne $clock} {
+      error "scan: a run of $clock flops holds only synchronizer first stages"
+    }
+    if {$k != $last} {
+      set moved [lindex $members $k]
+      set members [linsert [lreplace $members $k $k] $last $moved]
+    }
   }
   return $members
 }
@@ -246,32 +263,61 @@ proc centroid {insts} {
   return [list [expr {$sx / $count}] [expr {$sy / $count}]]
 }
 
+# Logic left without a load once a port is taken from it: the tie cell of the RTL's
+# scan_out, and the port buffer that was put in front of it.
+proc remove_dead_logic {name} {
+  set block [scan_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_logic $input
+  }
+}
+
+proc port_location {bterm} {
+  set pin [$bterm getBBox]
+  set core [[scan_block] getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+  return [list $x $y]
+}
+
 # The scan output port is tied low in the RTL: free it from its tie cell, and drive it
 # from the chain's last flop through a gate that opens only while shifting (test_mode and
-# scan_en both high), so that scan_out holds still in use and in capture.
+# scan_en both high), so that scan_out holds still in use and in capture. A buffer at the
+# port drives the pin, as at every other output.
 proc drive_scan_out {chain last} {
   set block [scan_block]
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$bterm getNet]
-  set net [new_net "scan_out_chain_$chain"]
-  $bterm connect $net
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    set loads 0
-    set drivers {}
-    foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach driver $drivers {
-        odb::dbInst_destroy $driver
-      }
-      odb::dbNet_destroy $old
-    }
+  set port [new_net "scan_out_port_$chain"]
+  $bterm connect $port
+  if {$old ne "NULL"} {
+    remove_dead_logic [$old getName]
   }
+  set buffer [new_cell $::scan_buffer_master "scan_out_buffer_$chain" [port_location $bterm]]
+  [$buffer findITerm Y] connect $port
+  set net [new_net "scan_out_chain_$chain"]
+  [$buffer findITerm A] connect $net
   set gate [new_cell $::scan_gate_master "scan_out_gate_$chain" [inst_center $last]]
   [$gate findITerm A] connect [output_net $last QN "scan_chain_${chain}_end"]
   [$gate findITerm B] connect [port_net test_mode]

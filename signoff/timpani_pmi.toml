@@ -7,8 +7,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/synth/timpani_pmi.v"
-def = "$flow/6_final.def"
-gds = "$flow/results/asap7/timpani_pmi/base/6_final.gds"
+def = "$flow/results/asap7/timpani_pmi/eco/6_final.def"
+gds = "$flow/results/asap7/timpani_pmi/eco/6_final.gds"
 
 # MODES
 [[mode]]
