@@ -1,4 +1,5 @@
 include tools/flow.mk
+include tools/handoff.mk
 
 .DEFAULT_GOAL := place
 

@@ -41,11 +41,31 @@ proc time_routed_design {stem} {
   return [list $setup $hold]
 }
 
+# Fill, tap and decap cells have no signal pin and no simulation model, so the netlist
+# leaves them out, as the flow's own final netlist does.
+proc physical_only_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+          incr signals
+        }
+      }
+      if {$signals == 0} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
+
 proc write_result {stem} {
   set output $::env(ECO_OUTPUT)
   write_db $output.odb
   write_def $output.def
-  write_verilog $output.v
+  write_verilog -remove_cells [physical_only_masters] $output.v
   file copy -force $::eco_dir/$stem.spef $output.spef
 }
 

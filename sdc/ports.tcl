@@ -1,5 +1,9 @@
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing views are written with ::sdc_input_drivers at 0, because the view writer
+# adds the driving cell's delay to every arc, the clock ports' too.
+if {![info exists ::sdc_input_drivers] || $::sdc_input_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 set_load 4.0 [all_inputs]
 
