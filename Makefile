@@ -80,6 +80,24 @@ check-insertion: $(FINAL_NETLIST) $(FINAL_SPEF)
 check-vt-share: $(FINAL_NETLIST)
 	scripts/vt_share.sh $< $(SLVT_LIMIT_PCT)
 
+# Each target script must fail on a bad input: an insertion limit below the tree's delay,
+# an SLVT limit below the netlist's share, and a chain file with 100 flops taken from
+# chain 3, which puts the chains more than 2% apart.
+CHECK_BAD_DIR = $(CHECK_DIR)/bad
+.PHONY: checks-bad
+checks-bad: $(FINAL_NETLIST) $(FINAL_SPEF) $(FLOW_BUILD)/3_place.def
+	mkdir -p $(CHECK_BAD_DIR)
+	! MODE=func CORNER=slow NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) LIMIT_PS=300 REPORT_DIR=$(CHECK_BAD_DIR) \
+	  sta -exit -threads 4 scripts/check_insertion.tcl > $(CHECK_BAD_DIR)/insertion.log 2>&1
+	grep 'limit 300 ps, FAIL' $(CHECK_BAD_DIR)/insertion_func_slow.txt
+	! scripts/vt_share.sh $(FINAL_NETLIST) 5 > $(CHECK_BAD_DIR)/vt_share.txt
+	grep 'over the limit of 5%: FAIL' $(CHECK_BAD_DIR)/vt_share.txt
+	awk -F '\t' '!($$1 == 3 && $$2 >= 1500 && $$2 < 1600)' $(FLOW_RESULTS)/scan_chains.tsv > $(CHECK_BAD_DIR)/short_chain.tsv
+	! DEF_FILE=$(FLOW_BUILD)/3_place.def CHAINS_FILE=$(CHECK_BAD_DIR)/short_chain.tsv \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_BAD_DIR)/floorplan.log 2>&1
+	grep 'MISS: scan chains of .* more than 2% apart' $(CHECK_BAD_DIR)/floorplan.log
+	echo "insertion, SLVT share and floorplan checks fail as they must on bad inputs"
+
 # CELL COUNTS BY UNIT, AT LANES=4 AND LANES=2
 .PHONY: synth-count
 synth-count: flow-synth-count
@@ -92,10 +110,10 @@ check-floorplan: $(FLOW_BUILD)/3_place.def
 
 early: flow-early
 
-layout-png: $(FLOW_BUILD)/3_place.def
+layout-png: $(FINAL_DEF)
 	mkdir -p runs
-	DEF_FILE=$< PNG_FILE=runs/timpani_pmi_place.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init scripts/layout_png.tcl
+	DEF_FILE=$< PNG_FILE=runs/timpani_pmi_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads 2 scripts/layout_png.tcl
 include tools/checks.mk
 
 # CONTINUOUS INTEGRATION
@@ -120,6 +138,6 @@ SIGNOFF_ARGS ?=
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-project-checks: check-floorplan check-insertion check-vt-share ir-drop scan-sim scan-sim-bad equiv
+project-checks: check-floorplan check-insertion check-vt-share checks-bad ir-drop scan-sim scan-sim-bad equiv handoff handoff-check-bad
 
 ci: model-test function-signoff xcheck xcheck-bad final early check-floorplan layout-signoff equiv scan-sim scan-sim-bad
