@@ -4,8 +4,9 @@ Integration notes
 Timpani-PMI goes into the modem top as one flat hard block with its 25 SRAM
 macros inside. It sits between the channel estimator on its west edge and
 the CSI encoder on its east edge, with the AHB-Lite, TAP, scan, clock and
-reset pins on the south edge. The outline is fixed at RTL freeze, about
-255 x 170 um at LANES = 2 (see Timpani-PMI specification, Floorplan).
+reset pins on the south edge. The outline is fixed at RTL freeze: the die is
+299.592 x 201.150 um (60,263 um2) at LANES = 2 (see Timpani-PMI specification,
+Floorplan).
 
 Hand-off views
 --------------
@@ -13,18 +14,32 @@ Hand-off views
 ``make handoff`` builds the views below from the final routed database. The
 names follow the pattern shown, and the integrator sets the exact paths.
 
-================  ========================================  =============================================
-view              file                                      use in the top
-================  ========================================  =============================================
-GDS               ``build/handoff/timpani_pmi.gds``         layout, merged into the top's GDS
-LEF               ``build/handoff/timpani_pmi.lef``         outline, pins and blockages for placement
-Liberty           ``build/handoff/timpani_pmi.lib``         timing abstract of the ports
-netlist           ``build/handoff/timpani_pmi.v``           final netlist, for simulation and LVS
-SPEF              ``build/handoff/timpani_pmi.spef``        parasitics of the block's own nets
-SDC               ``build/handoff/<mode>.sdc``              constraints of each mode (func, shift,
-                                                            capture, bist, tap)
-scan chain order  ``build/handoff/scan_chains.txt``         chain order for pattern generation
-================  ========================================  =============================================
+==================  ===============================================  =============================================
+view                file                                             use in the top
+==================  ===============================================  =============================================
+GDS                 ``build/handoff/timpani_pmi.gds``                layout, merged into the top's GDS
+LEF                 ``build/handoff/timpani_pmi.lef``                outline, pins and blockages for placement
+Liberty             ``build/handoff/timpani_pmi_<corner>.lib``       timing abstract of the ports in func mode, one
+                                                                     file for each of slow, typical and fast
+netlist             ``build/handoff/timpani_pmi.v``                  final netlist, for simulation and LVS
+SPEF                ``build/handoff/timpani_pmi.spef``               parasitics of the block's own nets
+SDC                 ``build/handoff/timpani_pmi_<mode>.sdc``         constraints of each mode (func, shift,
+                                                                     capture, bist, tap), written out flat
+scan chain order    ``build/handoff/scan_chains.tsv``                chain order for pattern generation
+==================  ===============================================  =============================================
+
+Each Liberty view is written in a session that loads only its own corner,
+because with several corners loaded the fast view took the slow corner's
+figures. The views are written without input drivers, since the view writer
+would add the driver's delay to every arc. Without the drivers, three input
+paths read a hold requirement of 1.7 to 4.9 ps at the pins (ahb_hwrite into
+the AHB slave and cov_last into ingest, with a minimum input delay of 0), and
+the top must meet it from its own side. The views cover func mode only. The
+macros have typical timing alone, which is used at all three corners. The
+abstract blocks every layer over the whole die. ``scripts/check_handoff.py``
+checks that every view is present, that each Liberty view and the abstract
+carry every port, that the fast view is faster than the typical and the slow
+one, and that the abstract has the die's size.
 
 The BIST and TAP register description is Interface, in its TAP and Memory
 BIST sections.

@@ -446,8 +446,21 @@ flop. At two lanes that is 21,128 um2 of cells, so 36,530 um2 with the
 macros, 57,984 um2 at 63%, and a core of 295.27 x 196.83 um once snapped to
 the rows and sites (58,118 um2). With the 2.16 um margin on each side the die
 is 299.592 x 201.150 um (60,263 um2). Layout adds hold buffers, the clock
-tree and repair, so the routed cell utilization is about 68%. This outline
-becomes fixed when RTL freeze is declared, which has not happened yet.
+tree and repair, so the routed cell utilization is about 68%.
+
+The outline is now fixed, since the RTL is frozen. The placed design of the
+final layout has 36,812 um2 of cells and macros (placement report of the
+layout run at freeze), which is 63.3% of this core. An outline derived from the
+placed cells at 63% would be 0.5% larger in area (58,432 um2, a core two rows
+taller and 0.8 um wider). That is within the rounding of 63%, so the outline
+above stands:
+
+=============  ==================  ===========
+               width x height, um  area, um2
+=============  ==================  ===========
+core           295.272 x 196.830   58,118
+die            299.592 x 201.150   60,263
+=============  ==================  ===========
 
 The first cut below is for two lanes and is refined from the placed design.
 Macros are placed by the data flow.

@@ -173,6 +173,113 @@ Interface, TAP and Interface, Memory BIST describe. It has no part in the
 checks above. The testbench's BIST test drives it through the TAP, and
 sign-off runs every testbench run on the final netlist as well as on the RTL.
 
+Functional testbench
+--------------------
+
+``tb/timpani_pmi_tb.sv`` works through the ports alone, so the same runs
+serve the RTL and the final netlist. Every report on the stream is compared
+bit for bit with the reference model's vectors in ``tests/cases``, and
+every run ends in ``BENCH PASS`` or stops at its first ``BENCH FAIL``. The
+runs are those of design.json:
+
+==========================  ===================================================
+run                         what it checks
+==========================  ===================================================
+test=workload               three 18-subband requests back to back, no stalls;
+                            prints ``FIGURE report_cycles``
+test=random                 mixed counts and sets with random gaps, REPORT_COUNT
+                            and fetches sampled during traffic
+test=subset_errors          a staged BEAM_SUBSET that is not committed must not
+                            reach the core across a core reset, and the commit
+                            must; the subset case, whose last request keeps
+                            beam 11 as the fourth beam; then the error case
+test=backpressure           rpt_ready stalls, cov_valid gaps, a request offered
+                            while a report waits
+test=ahb                    register map, commit rules, readback status 0, 1
+                            and 2, wait states, a transfer right after ahb_rst_n
+test=mbist                  TAP, BIST from idle and during a search and a
+                            stream of requests, every macro passing; prints
+                            ``FIGURE bist_cycles``
+test=mbist_fault            BIST with faulty macros, below
+test=reset_core             core_rst_n alone in every phase of the traffic
+test=reset_ahb              ahb_rst_n alone, also in each cycle of the
+                            configuration handshake
+test=reset_tap              trst_n alone, in scans and during BIST
+test=resets_together        all three resets at once, from the start state and
+                            from mid-traffic
+test=fullscale_ties         full-scale inputs and ties, including no signal at
+                            NOISE_VAR 1, where the rank-2 determinant is 4,096
+==========================  ===================================================
+
+The macro models in ``tb/models`` can stick one read data bit, so that a
+run can show BIST finding a bad macro. The fault is off unless a run asks
+for it:
+
+=====================  ========================================================
+plusarg                meaning
+=====================  ========================================================
++mem_fault=A,B         every macro whose instance path contains A or B
++mem_fault_bit=N       the data bit, 0 by default
++mem_fault_value=V     its level on every read, 1 by default
+=====================  ========================================================
+
+The run ``+test=mbist_fault +mem_fault=u_acc0,u_report_buf`` faults the
+report buffer and the first accumulator of each lane. MBIST_STATUS must then
+show done, every bank passing, exactly two of the four accumulators and the
+report buffer failing, and the all-pass bit low. The run sends only error
+requests, whose reports use no accumulator, and reads no report back.
+
+Mutant checks
+~~~~~~~~~~~~~
+
+``scripts/mutant_check.sh N`` applies ``tests/cases/mutants/N.patch`` to a
+copy of the RTL, builds the testbench on it and runs every run until one
+fails, and exits non-zero when none does or the build fails. ``none``
+builds the RTL unchanged, which every run must pass. N is the mutant's
+number in the sign-off's draw, and the patches of single instances compare
+``%m`` with the instance's path.
+
+These mutants survived the last whole sign-off run and are now caught:
+
+======  ===============================================  ================================
+mutant  change                                           caught by
+======  ===============================================  ================================
+7       lane 1 form A2, negate count bit 2 stuck at 1    test=fullscale_ties, ties
+                                                         request 7 (no signal, NOISE_VAR 1)
+11      committed subset follows the staged one          test=subset_errors, first request
+13      BIST enable stuck at 0                           test=mbist_fault
+14      report buffer BIST compare stuck at 0            test=mbist_fault
+21      bit 3 of the fourth kept beam stuck at 0         test=subset_errors, subset
+                                                         request 11
+106     lane 0 accumulator 0 BIST range stuck at 0       test=mbist_fault
+107     lane 0 accumulator 0 BIST read stuck at 0        test=mbist_fault
+======  ===============================================  ================================
+
+These are still not caught:
+
+* 5 and 6, in the n = 1 determinant of lane 0. Mutant 5 needs
+  ``|Re b_1|`` of at least 2^24 and mutant 6 needs ``N2 + d_1`` of at least
+  2^25 in magnitude, each in the winning hypothesis. The full-scale and
+  greedy vectors reach 6.8 million and 21 million, and a random search over
+  full-scale channels found no input that changes a report.
+* 19, the reset term of one shadow register's clock gate. Every shadow
+  term is written once a subband before the broadcast takes it, so what it
+  loads during reset is never read.
+* 93, the turn stage's valid bit in the projection's busy term. The 28
+  reads of a subband travel as one train, so a neighbouring stage is valid
+  whenever the turn stage is.
+* 94, the report buffer's written flag a cycle early. REPORT_COUNT then
+  moves in the cycle that word 1 is written instead of the next, which the
+  synchronizers to ahb_clk cannot show.
+* 98, reload_first loading outside the reload cycle. done_info is written
+  several cycles before the reload that takes it and holds for the whole
+  slot, so the value loaded a cycle early is the same.
+* 102, bit 0 of issue_cycle cleared between subbands. The count stops at 28
+  after every subband, and before the first one it only fills the cycle
+  field of invalid tokens, which starts nothing.
+* 103, trace_clear set by reset. The trace is cleared by the first beat of
+  every request anyway.
+
 Run times
 ---------
 
