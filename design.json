@@ -83,11 +83,11 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=subset",
+      "+test=subset_errors",
       "+test=backpressure",
       "+test=ahb",
       "+test=mbist",
-      "+test=errors",
+      "+test=mbist_fault +mem_fault=u_acc0,u_report_buf",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_tap",

@@ -180,25 +180,25 @@ Functional testbench
 serve the RTL and the final netlist. Every report on the stream is compared
 bit for bit with the reference model's vectors in ``tests/cases``, and
 every run ends in ``BENCH PASS`` or stops at its first ``BENCH FAIL``. The
-runs are those of design.json:
+twelve runs of design.json take about 9 s together in Verilator:
 
 ==========================  ===================================================
 run                         what it checks
 ==========================  ===================================================
-test=workload               three 18-subband requests back to back, no stalls;
-                            prints ``FIGURE report_cycles``
+test=workload               three 18-subband requests back to back with no
+                            stalls, and ``FIGURE report_cycles``
 test=random                 mixed counts and sets with random gaps, REPORT_COUNT
                             and fetches sampled during traffic
-test=subset_errors          a staged BEAM_SUBSET that is not committed must not
-                            reach the core across a core reset, and the commit
-                            must; the subset case, whose last request keeps
-                            beam 11 as the fourth beam; then the error case
+test=subset_errors          a staged BEAM_SUBSET reaches the core only through
+                            a commit, even across a core reset, then the subset
+                            case (its last request keeps beam 11 as the fourth
+                            beam) and the error case
 test=backpressure           rpt_ready stalls, cov_valid gaps, a request offered
                             while a report waits
 test=ahb                    register map, commit rules, readback status 0, 1
                             and 2, wait states, a transfer right after ahb_rst_n
-test=mbist                  TAP, BIST from idle and during a search and a
-                            stream of requests, every macro passing; prints
+test=mbist                  TAP, BIST from idle, during a search and during a
+                            stream of requests with every macro passing, and
                             ``FIGURE bist_cycles``
 test=mbist_fault            BIST with faulty macros, below
 test=reset_core             core_rst_n alone in every phase of the traffic
@@ -257,11 +257,18 @@ mutant  change                                           caught by
 
 These are still not caught:
 
-* 5 and 6, in the n = 1 determinant of lane 0. Mutant 5 needs
-  ``|Re b_1|`` of at least 2^24 and mutant 6 needs ``N2 + d_1`` of at least
-  2^25 in magnitude, each in the winning hypothesis. The full-scale and
-  greedy vectors reach 6.8 million and 21 million, and a random search over
-  full-scale channels found no input that changes a report.
+* 5 and 6, in the n = 1 determinant of lane 0. Both act only where n = 1
+  is taken in a subband of the winning hypothesis. Mutant 5 also needs
+  ``|Re b_1|`` of at least 2^24, and mutant 6 needs ``N2 + d_1`` of at
+  least 2^25 in magnitude, where the full-scale and greedy vectors reach 6.8
+  and 21 million. A bound over the input range (a linear program on one
+  subband at NOISE_VAR 1, for 64 sampled passes and hypotheses) puts
+  ``(N2 + a_1)(N2 + d_1)`` below 0.69 x 2^48 whenever mutant 5 acts, so
+  ``det_1`` is negative and clamped to 1 with or without it. Only a large
+  NOISE_VAR lifts that bound, and a vector would then need other subbands
+  to make such a hypothesis win. A random search over 300 full-scale
+  channels for each found no report that changes, and no directed vector
+  has been built.
 * 19, the reset term of one shadow register's clock gate. Every shadow
   term is written once a subband before the broadcast takes it, so what it
   loads during reset is never read.

@@ -226,6 +226,8 @@ def subset_case():
     case.add(tm.Config(3, 0xA5A5, 3, 2000), channel_covariances(rng, 3, clusters=2, receivers=4))
     strongest = tm.search(channel, tm.Config(2)).kept[0]
     case.add(tm.Config(2, 0xFFFF & ~(1 << strongest), 3, 300), channel)   # best beam barred
+    # The fourth kept beam is above 7: on a channel aligned to beam 3, beams 9, 10 and 12 outrank the null at 11.
+    case.add(tm.Config(1, 0x1E00, 3, 256), [aligned_channel(3)])
     return case
 
 
@@ -301,6 +303,8 @@ def ties_case():
     # no signal: every rank-1 metric is 0, and rank 2 ties it at a power-of-two noise
     case.add(tm.Config(2, 0xFFFF, 3, 256), [constant_entries(0, 0)] * 2)
     case.add(tm.Config(1, 0xFFFF, 2, 4096), [constant_entries(0, 0)])
+    # At NOISE_VAR 1 the rank-2 determinant is 4096, so an error of a few units in one form breaks the tie.
+    case.add(tm.Config(1, 0xFFFF, 3, 1), [constant_entries(0, 0)])
     return case
 
 

@@ -17,15 +17,24 @@ else
     [ "$file" = rtl/timpani_pkg.sv ] || rtl+=("$file")
   done
   runs=()
-  for test in workload random subset backpressure ahb mbist errors reset_core reset_ahb reset_tap resets_together fullscale_ties; do
+  for test in workload random subset_errors backpressure ahb mbist reset_core reset_ahb reset_tap resets_together fullscale_ties; do
     runs+=("+test=$test")
   done
+  runs+=("+test=mbist_fault +mem_fault=u_acc0,u_report_buf")
   period=0.68
 fi
+# A named test takes its whole line of plusargs from the list, if it is there.
 if [ $# -gt 0 ]; then
+  listed=("${runs[@]}")
   runs=()
   for test in "$@"; do
-    runs+=("+test=$test")
+    line="+test=$test"
+    for plusargs in "${listed[@]}"; do
+      case "$plusargs" in
+        "+test=$test"|"+test=$test "*) line="$plusargs" ;;
+      esac
+    done
+    runs+=("$line")
   done
 fi
 
