@@ -115,7 +115,8 @@ flow-synth-count:
 # Before detailed routing laypnr's repair_timing resizes cells all over the design, and its
 # hold repair pads every end that meets hold narrowly. -few_cells and -hold_missed_only keep
 # an ECO to the failing paths, so that it reroutes few nets, and -hold_beyond aims the failing
-# ends 10 ps past zero.
+# ends 10 ps past the margin. The 5 ps hold margin covers the gap between the ECO's timing and
+# sign-off's, which read -2.2 ps at FF on a shift end that the ECO had left at +1.4 ps.
 # The result is the layout's last stage: FLOW_VARIANT eco holds its database, DEF, netlist,
 # SPEF and the GDS that the stock merge step streams from that DEF.
 ECO_DIR = $(FLOW_BUILD)/eco_rounds
@@ -127,6 +128,7 @@ FINAL_SPEF = $(FINAL_DIR)/6_final.spef
 FINAL_GDS = $(FINAL_DIR)/6_final.gds
 ECO_SDCS = sdc/flow.sdc sdc/shift.sdc sdc/bist.sdc
 ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_OPTIONS = -few_cells
 ECO_HOLD_OPTIONS = -hold_missed_only -hold_beyond 10
 .PHONY: flow-eco flow-eco-gds
@@ -141,7 +143,7 @@ $(FINAL_ODB): $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(addprefi
 	for sdc in $(ECO_SDCS); do \
 	  round=$$((round + 1)); log=$(ECO_DIR)/eco_$${round}_$$(basename $$sdc .sdc).log; \
 	  ECO_INPUT=$$input ECO_SDC=$(PROJECT_DIR)/$$sdc ECO_DIR=$(ECO_DIR) ECO_OUTPUT=$(ECO_DIR)/7_eco \
-	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" \
 	    ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    laypnr -exit -threads $(NUM_CORES) flow/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep "^ECO" $$log; \
