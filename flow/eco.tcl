@@ -3,7 +3,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 set eco_dir $::env(ECO_DIR)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set hold_margin 0
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+set port_buffer_master BUFx2_ASAP7_75t_L
 
 # LIBRARIES
 define_corners slow fast
@@ -69,11 +70,44 @@ proc write_result {stem} {
   file copy -force $::eco_dir/$stem.spef $output.spef
 }
 
+# PORTS WITHOUT A BUFFER
+# Timing repair can split a port's net, so that the port drives a flop pin beside the buffer
+# that it put in (core_rst_n at the reset synchronizer). Each signal input must drive one
+# buffer alone. Clock ports lead into their trees and are left out.
+proc unbuffered_inputs {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+        || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match BUF* [$master getName]]} {
+      continue
+    }
+    lappend found $bterm
+  }
+  return $found
+}
+
 # NOTHING TO DO
-# A layout that meets setup and hold at both corners is written out as it came in.
+# A layout that meets setup and hold at both corners, with every input port buffered, is
+# written out as it came in.
 lassign [time_routed_design before] setup hold
-if {$setup >= $setup_margin && $hold >= 0} {
-  puts "ECO: no setup or hold violation, the layout is unchanged"
+set ports [unbuffered_inputs]
+if {$setup >= $setup_margin && $hold >= $hold_margin && [llength $ports] == 0} {
+  puts "ECO: no setup or hold violation and no port without a buffer, the layout is unchanged"
   write_result before
   exit
 }
@@ -101,10 +135,18 @@ remove_fillers
 global_route -start_incremental
 set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
 set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
+foreach bterm $ports {
+  set pin [$bterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell $port_buffer_master -net [[$bterm getNet] getName] -location $location \
+    -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
+  puts "ECO: buffer put in at port [$bterm getName]"
+}
 if {$setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$setup_options
 }
-if {$hold < 0} {
+if {$hold < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 }
 detailed_placement
