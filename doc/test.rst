@@ -5,9 +5,8 @@ Timpani-PMI is tested through 16 full-scan chains and a March C- memory BIST
 on all 25 macros. We check the chains by a shift simulation of the final
 netlist, and we prove that netlist equal to the RTL with scan held off. The
 make targets are ``scan-sim``, ``scan-sim-bad`` and ``equiv``. Each runs
-after ``make route`` or ``make final`` on copies of the netlist and chain
-order file in ``build/dft``, and takes the final netlist where the last stage
-ran, or else one written from the routed database.
+after ``make final`` on copies of the ECO's final netlist and the chain
+order file in ``build/dft``.
 
 Scan chains
 -----------
@@ -20,14 +19,14 @@ vertical bands of equal flop count, so that every chain starts and ends by
 the scan pins on the south edge.
 
 =====================================  ===========================================
-item                                   first routed layout (LANES = 2)
+item                                   final layout (LANES = 2)
 =====================================  ===========================================
-scan flops                             24,252
-flops not scanned                      62 (TAP 51, reset synchronizers 4, clock
-                                       mux 7)
-chain length                           1,515 (chains 0, 4, 8, 12) or 1,516 flops
-lockup latches                         6, one in each of chains 10 to 15
-ahb_clk flops                          455, all at the ends of chains 10 to 15
+scan flops                             26,128
+flops not scanned                      63 (TAP, reset synchronizers and clock
+                                       mux)
+chain length                           1,633 flops in every chain
+lockup latches                         5, one in each of chains 11 to 15
+ahb_clk flops                          455, all at the ends of chains 11 to 15
 =====================================  ===========================================
 
 SDFH has only a QN output, so every flop inverts from SI to QN. Each
@@ -111,10 +110,10 @@ if both runs fail on the broken chain alone.
 broken input                                    result
 ==============================================  =========================================
 chain file with the last flop of chain 5        chain 5 fails: first known bit after
-removed                                         1,516 cycles against 1,515 in the file,
-                                                782 of 1,581 bits wrong
-netlist copy with the SI pin of the middle      chain 9 fails: no known bit, 1,580 of
-flop of chain 9 left open                       1,580 bits unknown
+removed                                         1,633 cycles against 1,632 in the file,
+                                                834 of 1,698 bits wrong
+netlist copy with the SI pin of the middle      chain 9 fails: no known bit, 1,697 of
+flop of chain 9 left open                       1,697 bits unknown
 ==============================================  =========================================
 
 The shift simulation leaves out timing, so it cannot show a missing lockup
@@ -290,12 +289,13 @@ These are still not caught:
 Run times
 ---------
 
-Measured on the first routed layout with 4 threads.
+Run times were measured on the first routed layout with 4 threads. The
+results are those of the final layout (commit 030a5cf).
 
 ================  ==========  ==============================================
 target            run time    result
 ================  ==========  ==============================================
-scan-sim          2.6 s       16 chains pass, 25,284 bits compared, scan_out
+scan-sim          2.6 s       16 chains pass, 27,152 bits compared, scan_out
                               held low outside shift
 scan-sim-bad      5.9 s       both broken inputs fail, as they must
 equiv             2 min 14 s  equivalent (synthesis 60 s, proof 69 s)

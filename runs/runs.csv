@@ -10,3 +10,6 @@ layout-7,layout-6 + route clean-up,final,18.0,0.0,6.3,62,0,58118,120285,extracte
 signoff-full2,ab733bd + flow scripts of 00:28,signoff,15.8,0.0,-93.3,,0,58118,120460,first whole sign-off run (flow8 layout): SIGNOFF FAIL on mutants crossings slack(hold shift/bist) electrical(scan_out buffers) record; power 149.2 mW; IR fed at M9 pins 0.65%
 eco-1,layout-7 + make eco (flow shift bist),eco,23.2,0.0,5.1,,0,58118,120285,sign-off slack subset: all modes met; shift round added 80 hold buffers for 36 ahb-to-core handshake ends
 signoff-pd-ir,layout-7,signoff,,,,,,58118,120285,sign-off power and ir subset with the bumps: 150.1 mW workload; drop VDD 1.62% VSS 1.38%; pass
+flow10,7d48e43,eco,17.7,0.0,5.3,0,0,58118,120460,scan_out buffers and chain ends moved off first stages; ECO shift round 166 nets; GDS from the ECO DEF
+signoff-full3,7d48e43 layout,signoff,22.6,0.0,-2.2,,0,58118,120460,second whole run: SIGNOFF FAIL 25 pass; core_rst_n port buffer; shift hold -2.2 ps FF; stale mutant and record rows; mutants 90% and 75%
+ecotest2,030a5cf ECO on flow10,eco,22.6,0.0,5.8,,0,58118,120460,port buffers at core_rst_n test_mode and 4 scan inputs; 5 ps hold margin; sign-off slack and electrical pass
