@@ -13,3 +13,4 @@ signoff-pd-ir,layout-7,signoff,,,,,,58118,120285,sign-off power and ir subset wi
 flow10,7d48e43,eco,17.7,0.0,5.3,0,0,58118,120460,scan_out buffers and chain ends moved off first stages; ECO shift round 166 nets; GDS from the ECO DEF
 signoff-full3,7d48e43 layout,signoff,22.6,0.0,-2.2,,0,58118,120460,second whole run: SIGNOFF FAIL 25 pass; core_rst_n port buffer; shift hold -2.2 ps FF; stale mutant and record rows; mutants 90% and 75%
 ecotest2,030a5cf ECO on flow10,eco,22.6,0.0,5.8,,0,58118,120460,port buffers at core_rst_n test_mode and 4 scan inputs; 5 ps hold margin; sign-off slack and electrical pass
+signoff-full4,a59a9b7,signoff,22.6,0.0,5.8,,0,58118,120460,third whole run: SIGNOFF PASS 28 pass; mutants 90% and 75%; power 149.8 mW; IR 1.71% VDD 1.39% VSS; written to runs/signoff.csv

@@ -10,40 +10,51 @@ An AHB-Lite slave carries configuration and report readback, and an IEEE
 (1.47 GHz) at SS, 0.63 V, 100 C, with 25 SRAM macros and about 120,000
 synthesized cells at two metric lanes.
 
-![Routed layout, run flow8 at commit ab733bd](runs/timpani_pmi_small.png)
+![Routed layout after the ECO, run flow10 with the ECO of commit 030a5cf](runs/timpani_pmi_small.png)
 
-Routed layout (run flow8, commit ab733bd): covariance banks along the north and
-south edges, accumulators and report buffer at the east end.
+Routed layout after the ECO (run flow10, ECO of commit 030a5cf; full size in
+runs/timpani_pmi_final.png): covariance banks along the north and south edges,
+accumulators and report buffer at the east end.
 
 ## Status
 
-The design is **not signed off**. The first whole sign-off run (runs/signoff_full2.rst,
-RTL at commit ab733bd, layout run flow8) ended SIGNOFF FAIL: setup is met in every
-mode and corner, and the misses are hold in the shift and bist test modes, scan output
-buffers, the mutant score and one crossing entry. Every open item stands in
-signoff/pending with its figure. RTL freeze is not declared yet.
+The design is **signed off** at its targets: the whole sign-off run `full4`
+(runs/signoff_full4.rst) at commit a59a9b7 ended **SIGNOFF PASS**, with 28 checks
+passing and six not applicable, on the routed full-size layout in all five modes
+(func, shift, capture, bist, tap) at SS, TT and FF. signoff/pending is empty, and
+the run's figures stand in runs/signoff.csv. Every figure below comes from that run
+on that layout (run flow10 with the ECO of commit 030a5cf), or from the project's
+target scripts on the same layout where the run names `project-checks`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, all modes, SS/TT/FF | >= 0 | +15.8 ps worst | signoff_full2 |
-| hold, all modes, SS/TT/FF | >= 0 | -93.3 ps (shift), -23.7 ps (bist FF); func, capture, tap met | signoff_full2 |
-| core_clk insertion delay, func and capture | <= 380 ps | 366.9 ps | pd layout-7 (check_insertion.tcl) |
-| SLVT share of cells | <= 35% | 10.9% | pd layout-7 (vt_share.sh) |
-| static IR drop per rail at the peak | <= 2.4% | 1.82% VDD, 1.36% VSS at 162.5 mW, bump sources (estimate) | pd layout-7 |
-| scan chains within 2% | 16 chains | 1,515 to 1,516 flops, 6 lockup latches | scan-sim, flow8 |
-| BIST over 25 macros | < 12,000 cycles | 2,662 cycles | bench mbist, signoff_full2 |
-| 18-subband report at two lanes | <= 20,000 cycles | 14,230 cycles | bench workload, signoff_full2 |
-| router DRC | 0 | 0 | signoff_full2 |
-| workload power | | 149.2 mW | signoff_full2 |
+| setup, all modes, SS/TT/FF | >= 0 | +22.6 ps worst | signoff full4 |
+| hold, all modes, SS/TT/FF | >= 0 | +5.8 ps worst | signoff full4 |
+| static IR drop per rail | <= 2.4% | 1.71% VDD, 1.39% VSS (bump sources) | signoff full4 |
+| core_clk insertion delay, func and capture | <= 380 ps | 357.7 ps at SS | project-checks (check_insertion.tcl) |
+| SLVT share of cells | <= 35% | 9.8% of 151,740 | project-checks (vt_share.sh) |
+| scan chains within 2% | 16 chains | 1,633 flops each, 5 lockup latches; shift simulation passes | project-checks |
+| BIST over 25 macros | < 12,000 cycles | 2,662 cycles | bench mbist, signoff full4 |
+| 18-subband report at two lanes | <= 20,000 cycles | 14,230 cycles | bench workload, signoff full4 |
+| coverage | 90% lines and branches | 99.3%, 98.0% | signoff full4 |
+| mutants caught | 85% all, 70% control | 90%, 75% | signoff full4 |
+| router DRC, deck DRC, LVS | 0, clean | 0, clean (sampled windows; no device LVS in the kit) | signoff full4 |
+| workload power at TT | | 149.8 mW | signoff full4 |
+| cell utilization of the core | about 63% placed | 63.3% placed, 68.1% routed | flow10, signoff full4 |
 | synthesized cells | about 82,000 | 120,460 (LANES = 2 is nearest) | runs/synth_count.rst |
-| mutants caught | 85% all, 70% control | 73%, 65% | signoff_full2 |
 
-Closed: function (bench, gate-level simulation, coverage, equivalence, RTL check),
-placement, routing, DRC, LVS, grid, power, clocks, SDC and exception checks.
-Open: test-mode hold, scan output buffers, mutant survivors, the crossing rerun,
-the recorded figures, the hand-off views (LEF, Liberty, SPEF; `make handoff` does not
-exist yet), and a whole run on the final scripts (the IR and insertion figures above
-come from the later layout-7 and rest on typical-only macro views).
+The RTL is frozen (doc/spec.rst, RTL freeze), and the outline is fixed: die
+299.592 x 201.150 um (60,263 um2), core 295.272 x 196.830 um.
+
+Closed: the whole sign-off, the project's target scripts, the hand-off views
+(`make handoff`), RTL freeze and the outline.
+
+Open, none of it a failing check: the macros have typical timing only, so paths
+through them are estimates at SS and FF, and the hand-off views carry func mode
+alone with an input hold requirement of up to 4.9 ps at three pins
+(doc/integration.rst). Eight mutants survive, six of them judged unobservable at
+the ports by reasoning and two that no vector reaches (doc/test.rst). The design
+is 47% over the planned size of about 82,000 cells (doc/spec.rst, Sizing).
 
 ## Documents
 
@@ -70,10 +81,17 @@ The test command, which CI runs through .ci/run, is:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants`,
-the four-state reset check, the flow at full size to the final routed layout,
-the early sign-off check, the floorplan and scan check, the layout sign-off
-subset (constraints, placement, macros, grid, routing, slack), equivalence of
-the routed netlist, and the scan shift simulation. It takes well over the
-30 minutes aimed at: the bench and mutant builds alone take about 20.
-`make signoff` does not exist yet; the whole run above was started by hand.
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`,
+the four-state reset check and its failing twin, the flow at full size to the final
+routed layout with its ECO and GDS, the early sign-off check, the floorplan and scan
+check, the layout sign-off subset (constraints, placement, macros, grid, routing,
+slack), equivalence of the final netlist, and the scan shift simulation with its
+failing twin. A subset fails on anything that signoff/pending does not list.
+
+`make signoff` runs the whole sign-off on the final layout (about 100 minutes with
+five jobs), and `make project-checks` runs the project's own target scripts beside it:
+floorplan and scan chains, core_clk insertion delay, SLVT share, static IR drop with
+the bumps, the scan shift simulation, equivalence and the hand-off views, each with a
+target that shows it failing on a bad input (`checks-bad`, `scan-sim-bad`,
+`handoff-check-bad`, `xcheck-bad`). `make handoff` writes the views for the modem top
+into build/handoff (doc/integration.rst).
