@@ -115,7 +115,7 @@ Second reading of the plan
      - A request always ends at cov_last. On a mismatch its beats are taken
        and discarded through cov_last and exactly one report with code 1 is
        sent.
-     - ``+test=errors``
+     - ``+test=subset_errors``
    * - R-2
      - A commit pending during a core reset was lost, and after power-up the
        core had no defined configuration.
@@ -147,3 +147,36 @@ Second reading of the plan
        asks the AHB side to release the buffer, which ends any fetch, clears
        its copy and acknowledges. REPORT_STATUS reads 3 until BIST ends.
      - ``+test=mbist``
+
+Found in layout and sign-off runs
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L-1
+     - A scan chain that left a clock domain on a synchronizer's first stage
+       made that stage drive the lockup latch as well as its second stage.
+     - medium
+     - The stitching script moves the last other flop of each clock run to
+       its end, so no first stage ends a run or a chain.
+     - Sign-off crossings check (``runs/signoff_full4.rst``)
+   * - L-2
+     - Timing repair split the core_rst_n port net, so the port drove the
+       reset synchronizer's first flop with no buffer in between.
+     - low
+     - The ECO puts a buffer at every signal input that does not drive one
+       buffer alone.
+     - Sign-off electrical check, port buffers
+   * - L-3
+     - The ECO's own timing left a shift-mode hold end at +1.4 ps that
+       sign-off read at -2.2 ps at FF.
+     - medium
+     - The ECO repairs every end under a 5 ps hold margin.
+     - Sign-off slack check, all modes at SS, TT and FF
