@@ -602,7 +602,8 @@ the final netlist.
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/``.
 ``make signoff`` rebuilds the block from a clean checkout and runs it
-together with the project's own scripts. The flat timing check across a hierarchy does not
+whole, and ``make project-checks`` runs the project's own target scripts on
+the same layout. The flat timing check across a hierarchy does not
 apply, because the block is flat with one level.
 
 RTL freeze
