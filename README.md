@@ -86,7 +86,10 @@ the four-state reset check and its failing twin, the flow at full size to the fi
 routed layout with its ECO and GDS, the early sign-off check, the floorplan and scan
 check, the layout sign-off subset (constraints, placement, macros, grid, routing,
 slack), equivalence of the final netlist, and the scan shift simulation with its
-failing twin. A subset fails on anything that signoff/pending does not list.
+failing twin. A subset fails on anything that signoff/pending does not list. Every
+target of `make ci` passed on a fresh clone of commit d87a786 with an empty build
+folder and an empty HOME (two halves run side by side, about 65 minutes), and the
+fresh build's final DEF was byte for byte the one signed off in run full4.
 
 `make signoff` runs the whole sign-off on the final layout (about 100 minutes with
 five jobs), and `make project-checks` runs the project's own target scripts beside it:
