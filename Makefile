@@ -124,20 +124,48 @@ SIGNOFF_CONFIG = signoff/timpani_pmi.toml
 model-test:
 	python3 -m unittest discover -s model
 
+# The routing check reroutes its sample tiles one after another, so it runs beside the timing
+# and constraint checks rather than ahead of them.
+FUNCTION_JOBS ?= 6
+ROUTING_JOBS ?= 4
+LAYOUT_JOBS ?= 8
+.PHONY: layout-routing layout-timing
 function-signoff: views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-layout-signoff: final views
-	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,placement,macros,grid,routing,slack --out build/signoff/layout
+layout-signoff: layout-routing layout-timing
+
+layout-routing: final views
+	signoff run $(SIGNOFF_CONFIG) -j $(ROUTING_JOBS) --only routing --out build/signoff/routing
+
+layout-timing: final views
+	signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_JOBS) --only constrained,sdc,placement,macros,grid,slack --out build/signoff/layout
 
 # WHOLE SIGN-OFF
-# The whole run, on the final layout, and the project's own target scripts beside it.
+# The whole run on the final layout, then the project's own target scripts on the same layout.
+# Both always run, and the target fails if either does.
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_ARGS ?=
 .PHONY: signoff project-checks
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
 
-project-checks: check-floorplan check-insertion check-vt-share checks-bad ir-drop scan-sim scan-sim-bad equiv handoff handoff-check-bad
+project-checks: check-floorplan check-insertion check-vt-share checks-bad ir-drop xcheck xcheck-bad \
+                scan-sim scan-sim-bad equiv handoff handoff-check-bad
 
-ci: model-test function-signoff xcheck xcheck-bad final early check-floorplan layout-signoff equiv scan-sim scan-sim-bad
+# CI runs two halves side by side: the function checks, and the layout. The layout half builds
+# the final database alone first, so that no two runs of the flow share a folder, and then runs
+# the checks that read it, three at a time.
+.PHONY: ci-function ci-layout
+ci: views
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) --no-print-directory -j1 model-test function-signoff xcheck xcheck-bad
+
+ci-layout:
+	$(MAKE) --no-print-directory -j1 final
+	$(MAKE) --no-print-directory -j3 layout-routing layout-timing early check-floorplan equiv scan-sim scan-sim-bad
