@@ -179,7 +179,7 @@ Functional testbench
 serve the RTL and the final netlist. Every report on the stream is compared
 bit for bit with the reference model's vectors in ``tests/cases``, and
 every run ends in ``BENCH PASS`` or stops at its first ``BENCH FAIL``. The
-twelve runs of design.json take about 9 s together in Verilator:
+twelve runs of design.json take about 6 s together in Verilator:
 
 ==========================  ===================================================
 run                         what it checks
@@ -207,7 +207,9 @@ test=reset_tap              trst_n alone, in scans and during BIST
 test=resets_together        all three resets at once, from the start state and
                             from mid-traffic
 test=fullscale_ties         full-scale inputs and ties, including no signal at
-                            NOISE_VAR 1, where the rank-2 determinant is 4,096
+                            NOISE_VAR 1, where the rank-2 determinant is 4,096,
+                            and two requests that put the n = 1 determinant of
+                            hypothesis 0 next to its Booth and square limits
 ==========================  ===================================================
 
 The macro models in ``tb/models`` can stick one read data bit, so that a
@@ -243,6 +245,11 @@ These mutants survived the last whole sign-off run and are now caught:
 ======  ===============================================  ================================
 mutant  change                                           caught by
 ======  ===============================================  ================================
+5       lane 0 square of ``Re b_1``, cross product of    test=fullscale_ties, fullscale
+        bits 23 and 24 stuck at 1                        request 10 (9 subbands,
+                                                         NOISE_VAR 65535)
+6       lane 0 product of ``det_1``, bit 6 of the        test=fullscale_ties, fullscale
+        single multiple of Booth row 13 stuck at 0       request 9 (NOISE_VAR 2)
 7       lane 1 form A2, negate count bit 2 stuck at 1    test=fullscale_ties, ties
                                                          request 7 (no signal, NOISE_VAR 1)
 11      committed subset follows the staged one          test=subset_errors, first request
@@ -254,37 +261,66 @@ mutant  change                                           caught by
 107     lane 0 accumulator 0 BIST read stuck at 0        test=mbist_fault
 ======  ===============================================  ================================
 
-These are still not caught:
+Mutants 5 and 6 need entries that no channel produces, so their two
+requests are built from the model (``negative_layer`` and
+``cancelling_layers`` in ``model/gen_vectors.py``). Both act only on the
+n = 1 determinant of an even hypothesis. Note that in a q = 0 pass
+``det_0`` and ``det_1`` are equal term by term, so n = 1 is never chosen
+there and a mutant can show only by raising ``det_1``.
 
-* 5 and 6, in the n = 1 determinant of lane 0. Both act only where n = 1
-  is taken in a subband of the winning hypothesis. Mutant 5 also needs
-  ``|Re b_1|`` of at least 2^24, and mutant 6 needs ``N2 + d_1`` of at
-  least 2^25 in magnitude, where the full-scale and greedy vectors reach 6.8
-  and 21 million. A bound over the input range (a linear program on one
-  subband at NOISE_VAR 1, for 64 sampled passes and hypotheses) puts
-  ``(N2 + a_1)(N2 + d_1)`` below 0.69 x 2^48 whenever mutant 5 acts, so
-  ``det_1`` is negative and clamped to 1 with or without it. Only a large
-  NOISE_VAR lifts that bound, and a vector would then need other subbands
-  to make such a hypothesis win. A random search over 300 full-scale
-  channels for each found no report that changes, and no directed vector
-  has been built.
-* 19, the reset term of one shadow register's clock gate. Every shadow
-  term is written once a subband before the broadcast takes it, so what it
-  loads during reset is never read.
+* Request 9 (mutant 6) puts -32768 on the axis or the box corner along the
+  second layer of hypothesis 0 at beam 2. ``N2 + d_1`` is about -40.5
+  million, below -2^25, so Booth row 13 is -1, and ``N2 + a_1`` is 96,
+  with bit 6 set. ``det_1`` is about -3.9 x 10^9 and clamps to 1, and
+  hypothesis 57 wins with metric 4,084. The mutant adds 2^32 to ``det_1``,
+  and hypothesis 0 then wins with n = 1 and metric 59,796.
+* Request 10 (mutant 5) needs a q = 1 pass and a large NOISE_VAR. Over the
+  box of the entries, ``(a_1 + d_1) / 2 + |Re b_1|`` is at most 30.69
+  million in any pass (odd beams with q = 1 or 3), so ``det_1 > 0`` with
+  ``|Re b_1| >= 2^24`` needs ``N2`` above 2.87 million, NOISE_VAR of about
+  44,800 or more. With both factors negative the same bound rules it out at any
+  NOISE_VAR. Subband 0 takes every entry at the corner that maximizes that
+  sum for hypothesis 0 of pass (beam 1, q = 1), which gives ``Re b_1`` =
+  17,334,620 (bit 24 set, bit 23 clear), ``det_1`` about 1.4 x 10^12 and
+  ``det_0 < 0``, so n = 1. Eight subbands of a rank-2 channel on the same
+  hypothesis make it the winner with metric 137,096. The mutant takes 2^48
+  from ``det_1``, and hypothesis 16 wins with 131,638.
+
+These are still not caught. We rechecked each against the RTL and found no
+input at the ports that shows it:
+
+* 19, the reset term of the clock gate of shadow term 142. The shadow
+  flops have no reset, and every term is loaded once in each subband before
+  the reload that copies the shadow into the broadcast register. Without
+  the reset term, term 142 keeps its old value through a core reset instead
+  of loading the port's, and the first subband afterwards overwrites it
+  before any reload.
 * 93, the turn stage's valid bit in the projection's busy term. The 28
-  reads of a subband travel as one train, so a neighbouring stage is valid
-  whenever the turn stage is.
-* 94, the report buffer's written flag a cycle early. REPORT_COUNT then
-  moves in the cycle that word 1 is written instead of the next, which the
-  synchronizers to ahb_clk cannot show.
-* 98, reload_first loading outside the reload cycle. done_info is written
-  several cycles before the reload that takes it and holds for the whole
-  slot, so the value loaded a cycle early is the same.
-* 102, bit 0 of issue_cycle cleared between subbands. The count stops at 28
-  after every subband, and before the first one it only fills the cycle
-  field of invalid tokens, which starts nothing.
-* 103, trace_clear set by reset. The trace is cleared by the first beat of
-  every request anyway.
+  reads of a subband travel as one train, so whenever the turn stage holds
+  a valid token the capture stage or the product stage holds one too, and
+  the gate stays open. A core reset clears every stage at once.
+* 94, the report buffer's written flag a cycle early. The Gray copy of the
+  count then changes at the same core_clk edge that writes word 1, instead
+  of one cycle later. The AHB side takes the count through two synchronizer
+  flops and two more registers before a fetch can use it, so word 1 is
+  written at least four ahb_clk edges before it is read, at any clock
+  ratio. A trial run with core_clk at 20 ns and ahb_clk at 2.5 ns, fetching
+  every newest report as soon as the count allowed, passed with and without
+  the mutant, so it was not kept.
+* 98, reload_first loading in every cycle except the reload. done_info is
+  loaded at the last read of a subband, 9 cycles before its reload, and
+  changes next 23 cycles after it. The value held at the reload
+  was loaded one cycle earlier from the same done_info, so the broadcast
+  takes the same bit.
+* 102, bit 0 of issue_cycle cleared while no subband is read. The count
+  ends every subband at 28, whose bit 0 is already 0, and start loads 0.
+  Before the first subband after a reset the field fills only invalid
+  tokens, and every use of it (capture enables, half selects, panel
+  starts, shadow loads) is qualified by the valid bit or reloaded by the
+  first valid token.
+* 103, trace_clear set by reset. It clears the trace once more after the
+  reset, and the first beat of every request clears it again before the
+  beam pass reads it.
 
 Run times
 ---------

@@ -151,6 +151,75 @@ def sparse_channel(rng, elements, panels=range(tm.PANELS), panel_phase=None, sca
     return quantize(matrix, scale)
 
 
+def layer_exponents(h, n, q):
+    """Quarter-turn exponents of the two layers of hypothesis h, co-phase n, offset q, per port after the rotation by l."""
+    phases = tm.panel_phases(h)
+    first = []
+    second = []
+    for port in range(tm.PORTS):
+        panel, polarization, element = port // 8, (port // 4) & 1, port & 3
+        first.append(phases[panel] + n * polarization)
+        second.append(phases[panel] + (2 + n) * polarization + q * element)
+    return first, second
+
+
+def negative_layer():
+    """Entries of -32768 along the second layer of h = 0, n = 1, q = 0 at beam 2, on the axis or the box corner.
+
+    d_1 of that hypothesis falls to about -40.5 million, below -2^25, while a_1 and
+    b_1 stay within a few counts of zero. At NOISE_VAR 2 its determinant is about
+    -3.9 x 10^9 and clamps to 1, and 2^32 more would make it the winner.
+    """
+    _, second = layer_exponents(0, 1, 0)
+    points = ((32767, 0), (32767, 32767), (0, 32767), (-32768, 32767),
+              (-32768, 0), (-32768, -32768), (0, -32768), (32767, -32768))
+    entries = []
+    for row, col in tm.ENTRY_POSITIONS:
+        if row == col:
+            entries.append((-32768, 0))
+            continue
+        turn = (row & 3) - (col & 3) + 2 * (second[row] - second[col]) + 4
+        entries.append(points[turn % 8])
+    return entries
+
+
+def cancelling_layers(beam, q):
+    """Corner values that drive (a_1 + d_1) / 2 + Re b_1 of hypothesis 0 in pass (beam, q) to its largest value.
+
+    At NOISE_VAR 65535 this leaves Re b_1 just above 2^24 and det_1 about 1.4 x 10^12,
+    a near cancellation of (N2 + a_1)(N2 + d_1) against |b_1|^2 that n = 1 wins.
+    """
+    first, second = layer_exponents(0, 1, q)
+    corners = [(re, im) for re in (-32768, 32767) for im in (-32768, 32767)]
+    entries = []
+    for row, col in tm.ENTRY_POSITIONS:
+        if row == col:
+            entries.append((32767, 0))
+            continue
+
+        def gain(value):
+            z = tm.rot(value, (beam * ((col & 3) - (row & 3))) % 16)
+            mirror = (z[0], -z[1])
+            return (tm.quarter_turn(z, first[col] - first[row])[0] + tm.quarter_turn(z, second[col] - second[row])[0]
+                    + tm.quarter_turn(z, second[col] - first[row])[0]
+                    + tm.quarter_turn(mirror, second[row] - first[col])[0])
+
+        entries.append(max(corners, key=gain))
+    return entries
+
+
+def two_layer_channel(beam, q, h, n, scale=16383):
+    """Rank-2 covariance spanned by the two layers of one hypothesis."""
+    # q = 0 here, because the steering vector of beam l + 4q already holds the quarter turns of q
+    first, second = layer_exponents(h, n, 0)
+    offset = (beam + 4 * q) % 16
+    layers = ([1j ** first[port] * cmath.exp(2j * math.pi * beam * (port & 3) / 16) for port in range(tm.PORTS)],
+              [1j ** second[port] * cmath.exp(2j * math.pi * offset * (port & 3) / 16) for port in range(tm.PORTS)])
+    matrix = [[sum(layer[a] * layer[b].conjugate() for layer in layers) for b in range(tm.PORTS)]
+              for a in range(tm.PORTS)]
+    return quantize(matrix, scale)
+
+
 # CASE ASSEMBLY
 
 class Case:
@@ -279,6 +348,9 @@ def fullscale_case():
     case.add(tm.Config(18, 0xFFFF, 3, 1), [constant_entries(-32768, -32768)] * 18)
     case.add(tm.Config(2, 0xFFFF, 3, 1), [halfway_entries(rng), halfway_entries(rng)])
     case.add(tm.Config(1, 0xFFFF, 3, 16), [halfway_entries(rng)])
+    # n = 1 of h = 0 next to the Booth and square boundaries of its determinant
+    case.add(tm.Config(1, 1 << 2, 2, 2), [negative_layer()])
+    case.add(tm.Config(9, 0x0022, 2, 65535), [cancelling_layers(1, 1)] + [two_layer_channel(1, 1, 0, 1)] * 8)
     return case
 
 
