@@ -24,7 +24,11 @@ passing and six not applicable, on the routed full-size layout in all five modes
 (func, shift, capture, bist, tap) at SS, TT and FF. signoff/pending is empty, and
 the run's figures stand in runs/signoff.csv. Every figure below comes from that run
 on that layout (run flow10 with the ECO of commit 030a5cf), or from the project's
-target scripts on the same layout where the run names `project-checks`.
+target scripts on the same layout where the run names `project-checks`. Since then
+only the testbench's vectors changed (commit ac68fca, two full-scale requests that
+catch two more mutants), and run `function2` (runs/signoff_function2.rst) repeated
+the lock, design, bench, coverage, mutants and gatesim checks on them: all six pass.
+That run is partial by its nature, so the sign-off verdict stays that of full4.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,7 +41,7 @@ target scripts on the same layout where the run names `project-checks`.
 | BIST over 25 macros | < 12,000 cycles | 2,662 cycles | bench mbist, signoff full4 |
 | 18-subband report at two lanes | <= 20,000 cycles | 14,230 cycles | bench workload, signoff full4 |
 | coverage | 90% lines and branches | 99.3%, 98.0% | signoff full4 |
-| mutants caught | 85% all, 70% control | 90%, 75% | signoff full4 |
+| mutants caught | 85% all, 70% control | 96.7%, 75% | signoff function2 |
 | router DRC, deck DRC, LVS | 0, clean | 0, clean (sampled windows; no device LVS in the kit) | signoff full4 |
 | workload power at TT | | 149.8 mW | signoff full4 |
 | cell utilization of the core | about 63% placed | 63.3% placed, 68.1% routed | flow10, signoff full4 |
@@ -52,9 +56,11 @@ Closed: the whole sign-off, the project's target scripts, the hand-off views
 Open, none of it a failing check: the macros have typical timing only, so paths
 through them are estimates at SS and FF, and the hand-off views carry func mode
 alone with an input hold requirement of up to 4.9 ps at three pins
-(doc/integration.rst). Eight mutants survive, six of them judged unobservable at
-the ports by reasoning and two that no vector reaches (doc/test.rst). The design
-is 47% over the planned size of about 82,000 cells (doc/spec.rst, Sizing).
+(doc/integration.rst). Six mutants survive, each with the reason in doc/test.rst
+that no input at the ports shows it. The design is 47% over the planned size of
+about 82,000 cells (doc/spec.rst, Sizing). CI takes about 42 minutes, above its aim
+of 30, because the sign-off command's constraint audit of the routed layout alone
+takes about 35.
 
 ## Documents
 
@@ -81,20 +87,22 @@ The test command, which CI runs through .ci/run, is:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`,
-the four-state reset check and its failing twin, the flow at full size to the final
-routed layout with its ECO and GDS, the early sign-off check, the floorplan and scan
-check, the layout sign-off subset (constraints, placement, macros, grid, routing,
-slack), equivalence of the final netlist, and the scan shift simulation with its
-failing twin. A subset fails on anything that signoff/pending does not list. Every
-target of `make ci` passed on a fresh clone of commit d87a786 with an empty build
-folder and an empty HOME (two halves run side by side, about 65 minutes), and the
-fresh build's final DEF was byte for byte the one signed off in run full4.
+It runs two halves side by side. One runs the model's tests, `signoff run --only
+lock,design,bench,coverage,mutants`, and the four-state reset check with its failing
+twin. The other runs the flow at full size to the final routed layout with its ECO and
+GDS, and then the early sign-off check, the floorplan and scan check, the layout
+sign-off subsets (routing, and constraints, placement, macros, grid and slack),
+equivalence of the final netlist, and the scan shift simulation with its failing twin.
+A subset fails on anything that signoff/pending does not list. `make ci` passed on a
+fresh clone of commit 3f67b39 with an empty build folder and an empty HOME in 42.5
+minutes, and the fresh build's final DEF was byte for byte the one signed off in run
+full4.
 
 `make signoff` runs the whole sign-off on the final layout (about 100 minutes with
-five jobs), and `make project-checks` runs the project's own target scripts beside it:
-floorplan and scan chains, core_clk insertion delay, SLVT share, static IR drop with
-the bumps, the scan shift simulation, equivalence and the hand-off views, each with a
-target that shows it failing on a bad input (`checks-bad`, `scan-sim-bad`,
-`handoff-check-bad`, `xcheck-bad`). `make handoff` writes the views for the modem top
-into build/handoff (doc/integration.rst).
+five jobs) and then `make project-checks`, the project's own target scripts on the
+same layout: floorplan and scan chains, core_clk insertion delay, SLVT share, static IR
+drop with the bumps, the four-state reset check, the scan shift simulation,
+equivalence and the hand-off views, each with a target that shows it failing on a bad
+input (`checks-bad`, `xcheck-bad`, `scan-sim-bad`, `handoff-check-bad`). It fails if
+either part fails. `make handoff` writes the views for the modem top into
+build/handoff (doc/integration.rst).
