@@ -15,3 +15,4 @@ signoff-full3,7d48e43 layout,signoff,22.6,0.0,-2.2,,0,58118,120460,second whole 
 ecotest2,030a5cf ECO on flow10,eco,22.6,0.0,5.8,,0,58118,120460,port buffers at core_rst_n test_mode and 4 scan inputs; 5 ps hold margin; sign-off slack and electrical pass
 signoff-full4,a59a9b7,signoff,22.6,0.0,5.8,,0,58118,120460,third whole run: SIGNOFF PASS 28 pass; mutants 90% and 75%; power 149.8 mW; IR 1.71% VDD 1.39% VSS; written to runs/signoff.csv
 signoff-function2,ac68fca,signoff,,,,,,58118,120460,function checks only on the new full-scale vectors: PARTIAL 6 pass; mutants 96.7% and 75%; gatesim 24 of 24
+signoff-full5,24a2452,signoff,22.6,0.0,5.8,,0,58118,120460,fourth whole run: SIGNOFF PASS 28 pass; mutants 96.7% and 75%; figures otherwise as full4; written to runs/signoff.csv

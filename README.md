@@ -18,33 +18,31 @@ accumulators and report buffer at the east end.
 
 ## Status
 
-The design is **signed off** at its targets: the whole sign-off run `full4`
-(runs/signoff_full4.rst) at commit a59a9b7 ended **SIGNOFF PASS**, with 28 checks
+The design is **signed off** at its targets: the whole sign-off run `full5`
+(runs/signoff_full5.rst) at commit 24a2452 ended **SIGNOFF PASS**, with 28 checks
 passing and six not applicable, on the routed full-size layout in all five modes
 (func, shift, capture, bist, tap) at SS, TT and FF. signoff/pending is empty, and
 the run's figures stand in runs/signoff.csv. Every figure below comes from that run
 on that layout (run flow10 with the ECO of commit 030a5cf), or from the project's
-target scripts on the same layout where the run names `project-checks`. Since then
-only the testbench's vectors changed (commit ac68fca, two full-scale requests that
-catch two more mutants), and run `function2` (runs/signoff_function2.rst) repeated
-the lock, design, bench, coverage, mutants and gatesim checks on them: all six pass.
-That run is partial by its nature, so the sign-off verdict stays that of full4.
+target scripts on the same layout where the run names `project-checks`. Run full5
+differs from the earlier whole run full4 only in the testbench's vectors, which now
+catch two more mutants.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, all modes, SS/TT/FF | >= 0 | +22.6 ps worst | signoff full4 |
-| hold, all modes, SS/TT/FF | >= 0 | +5.8 ps worst | signoff full4 |
-| static IR drop per rail | <= 2.4% | 1.71% VDD, 1.39% VSS (bump sources) | signoff full4 |
+| setup, all modes, SS/TT/FF | >= 0 | +22.6 ps worst | signoff full5 |
+| hold, all modes, SS/TT/FF | >= 0 | +5.8 ps worst | signoff full5 |
+| static IR drop per rail | <= 2.4% | 1.71% VDD, 1.39% VSS (bump sources) | signoff full5 |
 | core_clk insertion delay, func and capture | <= 380 ps | 357.7 ps at SS | project-checks (check_insertion.tcl) |
 | SLVT share of cells | <= 35% | 9.8% of 151,740 | project-checks (vt_share.sh) |
 | scan chains within 2% | 16 chains | 1,633 flops each, 5 lockup latches; shift simulation passes | project-checks |
-| BIST over 25 macros | < 12,000 cycles | 2,662 cycles | bench mbist, signoff full4 |
-| 18-subband report at two lanes | <= 20,000 cycles | 14,230 cycles | bench workload, signoff full4 |
-| coverage | 90% lines and branches | 99.3%, 98.0% | signoff full4 |
-| mutants caught | 85% all, 70% control | 96.7%, 75% | signoff function2 |
-| router DRC, deck DRC, LVS | 0, clean | 0, clean (sampled windows; no device LVS in the kit) | signoff full4 |
-| workload power at TT | | 149.8 mW | signoff full4 |
-| cell utilization of the core | about 63% placed | 63.3% placed, 68.1% routed | flow10, signoff full4 |
+| BIST over 25 macros | < 12,000 cycles | 2,662 cycles | bench mbist, signoff full5 |
+| 18-subband report at two lanes | <= 20,000 cycles | 14,230 cycles | bench workload, signoff full5 |
+| coverage | 90% lines and branches | 99.3%, 98.0% | signoff full5 |
+| mutants caught | 85% all, 70% control | 96.7%, 75% | signoff full5 |
+| router DRC, deck DRC, LVS | 0, clean | 0, clean (sampled windows; no device LVS in the kit) | signoff full5 |
+| workload power at TT | | 149.8 mW | signoff full5 |
+| cell utilization of the core | about 63% placed | 63.3% placed, 68.1% routed | flow10, signoff full5 |
 | synthesized cells | about 82,000 | 120,460 (LANES = 2 is nearest) | runs/synth_count.rst |
 
 The RTL is frozen (doc/spec.rst, RTL freeze), and the outline is fixed: die
