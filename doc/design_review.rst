@@ -1,9 +1,11 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in
-it. Each finding below was shown with a failing case, and the plan was
-changed as stated. A second reading of the plan added the cases R-1 to R-5.
+We read the plan against the requirements for failures in ordinary
+operation, at the limits of each range, on errors and at mode changes, and
+against the cell, timing, power and area budgets. Each finding below was
+shown with a failing case, and the plan was changed as stated. A second
+reading of the plan added the cases R-1 to R-5.
 The last column names the testbench run (``+test=NAME`` of the top-level
 testbench), model test or flow run that covers the finding.
 
