@@ -155,6 +155,9 @@ if {![info exists ::clock_tree_prepared]} {
 } else {
   # AFTER THE TREE
   hang_macro_clock_pins
+  set ::scan_procedures_only 1
+  source [file join [file dirname $::env(POST_CTS_TCL)] scan.tcl]
+  order_chains_by_leaf
   set_wire_rc -clock -layer M5
 
   # Port budgets now count from the tree's mean arrival, so the constraints are read again.

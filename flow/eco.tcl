@@ -21,8 +21,14 @@ foreach {corner stem} {slow SS fast FF} {
 }
 
 # ROUTED DESIGN
+# The port round reads the constraints without input drivers, as the hand-off views are
+# written, so that every input meets hold at a minimum input delay of 0 at the block's pins.
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
+set port_round [expr {[info exists ::env(ECO_PORT_HOLD)] && $::env(ECO_PORT_HOLD)}]
+if {$port_round} {
+  set ::sdc_input_drivers 0
+}
 read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -101,11 +107,51 @@ proc unbuffered_inputs {} {
   return $found
 }
 
+# INPUT HOLD
+# The worst hold slack of the paths from each signal input, and the buffer that each input
+# drives.
+proc port_hold_slack {bterm} {
+  set paths [find_timing_paths -path_delay min -from [get_ports [$bterm getName]] -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+proc short_inputs {margin} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"
+        || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set slack [port_hold_slack $bterm]
+    if {$slack ne "" && $slack < $margin} {
+      lappend found [list $bterm $slack]
+    }
+  }
+  return $found
+}
+
 # NOTHING TO DO
 # A layout that meets setup and hold at both corners, with every input port buffered, is
 # written out as it came in.
 lassign [time_routed_design before] setup hold
 set ports [unbuffered_inputs]
+if {$port_round} {
+  set short [short_inputs $hold_margin]
+  foreach entry $short {
+    puts [format "ECO: input %s has %.1f ps of hold slack without a driver" [[lindex $entry 0] getName] [lindex $entry 1]]
+  }
+  set setup $setup_margin
+  set hold [expr {[llength $short] ? -1e3 : $hold_margin}]
+}
 if {$setup >= $setup_margin && $hold >= $hold_margin && [llength $ports] == 0} {
   puts "ECO: no setup or hold violation and no port without a buffer, the layout is unchanged"
   write_result before
@@ -143,11 +189,39 @@ foreach bterm $ports {
     -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
   puts "ECO: buffer put in at port [$bterm getName]"
 }
-if {$setup < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$setup_options
-}
-if {$hold < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+# A short input gets buffers after its port buffer, so that every path from it is slower and
+# the top sees no hold need at the pin. Three buffers at most: more would mean a fault.
+if {$port_round} {
+  foreach entry $short {
+    set bterm [lindex $entry 0]
+    set name [$bterm getName]
+    set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set slack [lindex $entry 1]
+    for {set count 1} {$count <= 3 && $slack < $hold_margin} {incr count} {
+      set net [[$port_buffer findITerm Y] getNet]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [lmap value [$port_buffer getLocation] { expr {double($value) / $dbu} }]
+      insert_buffer -buffer_cell $port_buffer_master -net [$net getName] -location $location \
+        -buffer_name port_hold_[regsub -all {\W} $name _]
+      foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set port_buffer [$iterm getInst]
+        }
+      }
+      set slack [port_hold_slack $bterm]
+      puts [format "ECO: input %s, %d hold buffers after its port buffer, %.1f ps of hold slack" $name $count $slack]
+    }
+    if {$slack < $hold_margin} {
+      error "input $name still misses hold by [expr {$hold_margin - $slack}] ps"
+    }
+  }
+} else {
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$setup_options
+  }
+  if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+  }
 }
 detailed_placement
 check_placement -verbose
@@ -231,6 +305,12 @@ check_placement -verbose
 
 time_routed_design after
 write_result after
+if {$port_round} {
+  foreach entry [short_inputs 0] {
+    puts [format "ECO: input %s still misses hold by %.1f ps" [[lindex $entry 0] getName] [expr {-[lindex $entry 1]}]]
+    exit 1
+  }
+}
 
 set markers [regexp -all -line {^violation type} [read [open $eco_dir/7_eco_drc.rpt]]]
 puts "ECO: $markers router violations left"

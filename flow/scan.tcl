@@ -420,11 +420,184 @@ proc stitch_scan_chains {} {
   write_chains $chains $::env(RESULTS_DIR)/scan_chains.tsv
 }
 
+# ORDER BY CLOCK LEAF
+# Once the tree is built, each chain's runs are put in order again by clock branch and leaf:
+# the flops of one leaf buffer follow one another, and the leaves of one clock gate's branch
+# come together. A link between flops of one leaf sees only the leaf net's own skew, since
+# the pessimism of the shared tree is taken back, while one between two clock gates' branches
+# meets about 16 ps of skew and derate and took a hold buffer nearly every time. Branches,
+# leaves and the flops of a leaf each keep the order of their mean place along the band.
+# A chain input may lie behind buffers that placement put on a long or loaded net.
+proc chain_next {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {($pin eq "SI" && [is_scan_flop $inst]) \
+          || ($pin eq "D" && [string match scan_lockup_* [$inst getName]]) \
+          || ($pin eq "A" && [string match scan_out_gate_* [$inst getName]])} {
+        lappend found $iterm
+      } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [pin_net $inst Y]
+        lappend ::chain_buffers [$inst getName]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan: a chain net feeds [llength $found] chain inputs ([$net getName])"
+  }
+  return [lindex $found 0]
+}
+
+# Buffers that drove only chain inputs are left without a load.
+proc remove_unloaded_buffers {} {
+  set removed 0
+  set names [lsort -unique $::chain_buffers]
+  set again 1
+  while {$again} {
+    set again 0
+    foreach name $names {
+      set inst [[scan_block] findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set net [pin_net $inst Y]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+proc trace_chain {chain} {
+  set elements {}
+  set net [port_net "scan_in\[$chain\]"]
+  while {1} {
+    set iterm [chain_next $net]
+    set inst [$iterm getInst]
+    lappend elements $inst
+    if {[string match scan_out_gate_* [$inst getName]]} {
+      return $elements
+    }
+    set net [pin_net $inst [expr {[is_scan_flop $inst] ? "QN" : "Q"}]]
+  }
+}
+
+proc clock_branch {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set net [pin_net $driver A]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc mean_position {positions} {
+  return [expr {double([tcl::mathop::+ {*}$positions]) / [llength $positions]}]
+}
+
+proc order_run_by_leaf {run clock} {
+  set leaves {}
+  set position 0
+  foreach inst $run {
+    set leaf [pin_net $inst CLK]
+    dict lappend leaves [$leaf getName] [list $inst $position]
+    incr position
+  }
+  set branches {}
+  dict for {leaf entries} $leaves {
+    set branch [clock_branch [pin_net [lindex $entries 0 0] CLK]]
+    set key [mean_position [lmap entry $entries { lindex $entry 1 }]]
+    dict lappend branches $branch [list $key $entries]
+  }
+  set branch_keys {}
+  dict for {branch items} $branches {
+    set positions {}
+    foreach item $items {
+      foreach entry [lindex $item 1] {
+        lappend positions [lindex $entry 1]
+      }
+    }
+    lappend branch_keys [list [mean_position $positions] $branch]
+  }
+  set members {}
+  foreach branch_key [lsort -real -index 0 $branch_keys] {
+    foreach item [lsort -real -index 0 [dict get $branches [lindex $branch_key 1]]] {
+      foreach entry [lsort -integer -index 1 [lindex $item 1]] {
+        lappend members [list [lindex $entry 0] $clock]
+      }
+    }
+  }
+  return [end_off_first_stage $members]
+}
+
+proc order_chains_by_leaf {} {
+  set chains {}
+  set moved 0
+  set ::chain_buffers {}
+  for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
+    set run {}
+    set members {}
+    foreach element [trace_chain $chain] {
+      if {[is_scan_flop $element]} {
+        lappend run $element
+        continue
+      }
+      set clock [clock_source [[lindex $run 0] findITerm CLK]]
+      set ordered [order_run_by_leaf $run $clock]
+      set previous_net [pin_net [lindex $run 0] SI]
+      foreach member $ordered {
+        set inst [lindex $member 0]
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne $previous_net} {
+          incr moved
+        }
+        $si disconnect
+        $si connect $previous_net
+        set previous_net [pin_net $inst QN]
+      }
+      set tail [$element findITerm [expr {[string match scan_lockup_* [$element getName]] ? "D" : "A"}]]
+      $tail disconnect
+      $tail connect $previous_net
+      set members [concat $members $ordered]
+      set run {}
+    }
+    lappend chains $members
+  }
+  set removed [remove_unloaded_buffers]
+  set lengths [lmap members $chains { llength $members }]
+  puts "Scan: chains ordered by clock leaf, $moved scan inputs moved, $removed buffers left without a load removed, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+  write_chains $chains $::env(RESULTS_DIR)/scan_chains.tsv
+}
+
 # STEP
 # The flow sources this file after the floorplan, to swap the flops for scan flops, and after
-# the first global placement, to stitch the chains by location. Before the rows exist the
-# file is read for its procedures alone.
-if {[llength [[scan_block] getRows]] == 0} {
+# the first global placement, to stitch the chains by location. Before the rows exist, and
+# from the clock tree step, the file is read for its procedures alone.
+if {[llength [[scan_block] getRows]] == 0 || [info exists ::scan_procedures_only]} {
   return
 }
 set scan_swapped 0
