@@ -56,7 +56,7 @@ $(FLOW_INPUTS)/place: $(PROJECT_DIR)/flow/scan.tcl
 	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@
 
-$(FLOW_INPUTS)/cts: $(wildcard $(PROJECT_DIR)/flow/cts.tcl)
+$(FLOW_INPUTS)/cts: $(wildcard $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/scan.tcl)
 	mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@
@@ -127,6 +127,9 @@ FINAL_NETLIST = $(FINAL_DIR)/6_final.v
 FINAL_SPEF = $(FINAL_DIR)/6_final.spef
 FINAL_GDS = $(FINAL_DIR)/6_final.gds
 ECO_SDCS = sdc/flow.sdc sdc/shift.sdc sdc/bist.sdc
+# The port rounds come last and read the constraints without input drivers: an input whose
+# paths miss hold at a minimum input delay of 0 gets buffers after its port buffer.
+ECO_PORT_SDCS = sdc/flow.sdc sdc/shift.sdc
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_OPTIONS = -few_cells
@@ -140,9 +143,11 @@ $(FINAL_ODB): $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(addprefi
 	mkdir -p $(ECO_DIR) $(FINAL_DIR)
 	rm -f $(FINAL_DIR)/6_final.*
 	cd $(PROJECT_DIR) && input=$<; round=0; \
-	for sdc in $(ECO_SDCS); do \
-	  round=$$((round + 1)); log=$(ECO_DIR)/eco_$${round}_$$(basename $$sdc .sdc).log; \
-	  ECO_INPUT=$$input ECO_SDC=$(PROJECT_DIR)/$$sdc ECO_DIR=$(ECO_DIR) ECO_OUTPUT=$(ECO_DIR)/7_eco \
+	for sdc in $(ECO_SDCS) $(ECO_PORT_SDCS:%=ports:%); do \
+	  round=$$((round + 1)); ports=0; \
+	  case $$sdc in ports:*) ports=1; sdc=$${sdc#ports:};; esac; \
+	  log=$(ECO_DIR)/eco_$${round}_$$(basename $$sdc .sdc).log; \
+	  ECO_INPUT=$$input ECO_SDC=$(PROJECT_DIR)/$$sdc ECO_PORT_HOLD=$$ports ECO_DIR=$(ECO_DIR) ECO_OUTPUT=$(ECO_DIR)/7_eco \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" \
 	    ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    laypnr -exit -threads $(NUM_CORES) flow/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
@@ -165,3 +170,22 @@ $(FINAL_GDS): $(FINAL_ODB)
 flow-early: $(FLOW_BUILD)/3_place.def views
 	test -f $(PROJECT_DIR)/signoff/timpani_pmi.toml
 	cd $(PROJECT_DIR) && signoff run signoff/timpani_pmi.toml --early $< --out $(FLOW_BUILD)/early
+
+# SCAN LINK HOLD SPLIT
+# The scan links of the clock tree and global route databases, sorted by what sets their hold
+# slack at the fast corner in shift, with the flow's hold buffers taken out again. Wires are
+# estimated from placement in both.
+SPLIT_DIR = $(FLOW_BUILD)/hold_split
+SPLIT_STAGES = 4_cts 5_1_grt
+.PHONY: scan-hold-split
+scan-hold-split:
+	for stage in $(SPLIT_STAGES); do \
+	  mkdir -p $(SPLIT_DIR)/$$stage; \
+	  for mode in func shift; do \
+	    SPLIT_DB=$(FLOW_RESULTS)/$$stage.odb SPLIT_OUT=$(SPLIT_DIR)/$$stage SPLIT_REMOVE_HOLD=1 SPLIT_MODE=$$mode \
+	      SPLIT_SDC_DIR=$(PROJECT_DIR)/sdc laypnr -exit -threads $(NUM_CORES) $(PROJECT_DIR)/scripts/scan_hold_split.tcl \
+	      > $(SPLIT_DIR)/$$stage/split_$$mode.log 2>&1 || { tail -5 $(SPLIT_DIR)/$$stage/split_$$mode.log; exit 1; }; \
+	    grep '^Split' $(SPLIT_DIR)/$$stage/split_$$mode.log; \
+	  done; \
+	  python3 $(PROJECT_DIR)/scripts/scan_hold_split.py $(SPLIT_DIR)/$$stage/links.tsv | tee $(SPLIT_DIR)/$$stage/split.txt; \
+	done
