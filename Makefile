@@ -114,6 +114,8 @@ layout-png: $(FINAL_DEF)
 	mkdir -p runs
 	DEF_FILE=$< PNG_FILE=runs/timpani_pmi_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 2 scripts/layout_png.tcl
+	DEF_FILE=$< PNG_FILE=runs/timpani_pmi_small.png PNG_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads 2 scripts/layout_png.tcl
 include tools/checks.mk
 
 # CONTINUOUS INTEGRATION

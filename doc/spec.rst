@@ -214,9 +214,10 @@ total, flat                                                                 116,
 ==================  ============================================  ========  =========  =========
 
 The specification asks for about 82,000 instances, and LANES takes the value
-whose count is nearest, so the block is built at LANES = 2 with about
-117,000 synthesized cells. Nothing is padded or cut to reach the figure. The
-plan's estimates were low because an exact rotation with the specified
+whose count is nearest. The planned size is therefore LANES = 2 with about
+120,000 synthesized cells (116,732 in the flat count above, 120,460 in the
+layout's synthesis, which keeps every register). Nothing is padded or cut to
+reach the figure. The first estimates in the table were low because an exact rotation with the specified
 rounding costs about 1,500 cells rather than 400, each lane forms seven
 quadratic forms over all 4,224 Gram bits every cycle, and the kit's flops
 have only an inverted output, so the 8,448 Gram flops carry as many
@@ -574,8 +575,10 @@ scan chains                              16, lengths within 2%                  
 memory BIST, 25 macros                   under 12,000 core_clk cycles            testbench, netlist simulation
 18-subband report                        within 20,000 core_clk cycles           testbench sustained run
 outline                                  1.5:1 at 63% utilization                floorplan check
+die area and aspect (fixed at freeze)    at most 60,263 um2, 1.485 to 1.515      sign-off goals
 signal routing                           M1 to M7                                floorplan check
-instances                                about 82,000, by the choice of LANES    first synthesis
+instances                                about 120,000 at LANES = 2, the value   first synthesis
+                                         nearest the asked-for 82,000
 =======================================  ======================================  =================================
 
 Verification
