@@ -54,8 +54,72 @@ read_sdc $::env(HANDOFF_SDC)
 puts [format "Handoff: %s at %s, worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [file tail $::env(HANDOFF_SDC)] $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 
+# The input paths' hold slack counts from the port budgets' reference register, as the top sees
+# it. The view's hold constraints count from the clock port and so carry the insertion delay.
+set input_hold [lindex [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -sort_by_slack] 0]
+puts [format "Handoff: worst input hold slack %.1f ps at %s" \
+  [sta::time_sta_ui [$input_hold slack]] [get_full_name [get_property $input_hold startpoint]]]
+
+# REFERENCE REGISTERS
+# Each clock's reference pin is read back from the input delays as written, because the
+# budget helper records its choice only where OpenSTA's own delay commands are present, which
+# is not the case here. The early rise arrival at that pin is where a minimum input delay of 0
+# counts from, so check_handoff.py subtracts it from the view's hold constraints.
+if {[info exists ::env(HANDOFF_REF)]} {
+  set budgets [file tempfile budget_file]
+  close $budgets
+  write_sdc -digits 4 $budget_file
+  set stream [open $budget_file]
+  set references {}
+  foreach line [split [read $stream] \n] {
+    if {![string match {set_input_delay *} $line] || [string first " -min " $line] < 0} continue
+    if {![regexp {\-clock \[get_clocks (?:\{([^\}]*)\}|([^\s\]]+))\]} $line -> braced bare]} {
+      error "no clock in the input delay: $line"
+    }
+    set clock $braced$bare
+    if {[regexp {\-reference_pin \[get_pins (?:\{([^\}]*)\}|([^\s\]]+))\]} $line -> braced bare]} {
+      dict set references $clock $braced$bare 1
+    } else {
+      dict set references $clock - 1
+    }
+  }
+  close $stream
+  file delete $budget_file
+
+  set lines {}
+  set arrivals {}
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set pins [expr {[dict exists $references $clock] ? [dict keys [dict get $references $clock]] : {-}}]
+    if {[llength $pins] != 1} {
+      error "$clock: the input delays count from more than one point: $pins"
+    }
+    set pin [lindex $pins 0]
+    if {$pin eq "-"} {
+      puts "Handoff: $clock has no reference pin, so its inputs count from the clock port"
+      lappend lines [format "%s - 0.00" $clock]
+      lappend arrivals "$clock -"
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f early] != 1} {
+      error "$clock: no early rise arrival at $pin"
+    }
+    set rise [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+    lappend lines [format "%s %s %.2f" $clock $pin [expr {$early - $rise}]]
+    lappend arrivals [format "%s %.2f ps" $clock [expr {$early - $rise}]]
+  }
+  set stream [open $::env(HANDOFF_REF) w]
+  puts $stream "# clock, reference register clock pin, early rise arrival (ps)"
+  puts $stream [join $lines \n]
+  close $stream
+  puts "Handoff: reference arrivals [join $arrivals {, }]"
+}
+
 if {[info exists ::env(HANDOFF_LIB)]} {
-  write_timing_model -corner $corner -library_name timpani_pmi_$corner -cell_name timpani_pmi $::env(HANDOFF_LIB)
+  set library [file rootname [file tail $::env(HANDOFF_LIB)]]
+  write_timing_model -corner $corner -library_name $library -cell_name timpani_pmi $::env(HANDOFF_LIB)
   set written $::env(HANDOFF_LIB)
 }
 if {[info exists ::env(HANDOFF_SDC_OUT)]} {
