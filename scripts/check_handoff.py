@@ -163,9 +163,31 @@ def table_value(table, templates, slew, load):
     return interpolate(first, along_second, first_at)
 
 
+def hold_values(table, templates):
+    """A hold table's values at its smallest related-pin transition, for every constrained-pin
+    transition."""
+    rows = [numbers([row]) for row in table.attrs["values"]]
+    template = templates.get(table.args[0]) if table.args else None
+    if template is None:
+        return [value for row in rows for value in row]
+    variables = [template.attrs.get(f"variable_{index}") for index in ("1", "2")]
+    if "related_pin_transition" not in variables:
+        return [value for row in rows for value in row]
+    axis = variables.index("related_pin_transition")
+    points = numbers(table.attrs.get(f"index_{axis + 1}", template.attrs.get(f"index_{axis + 1}")))
+    smallest = points.index(min(points))
+    if axis == 1:
+        return [row[smallest] for row in rows]
+    if variables[1] is None and len(rows) == 1:
+        return [rows[0][smallest]]
+    return rows[smallest]
+
+
 def view_timing(path, top):
-    """The cell's pins, its slowest clock-to-output arc as (ps, output pin, clock pin), and
-    the minimum period in ps of each clock pin."""
+    """The cell's pins, its slowest clock-to-output arc as (ps, output pin, clock pin), the
+    minimum period in ps of each clock pin, and the hold checks of each input pin as a list of
+    (clock pin, largest value at the smallest clock transition, largest value of the table)
+    in ps."""
     library = parse_liberty(path)
     cell = liberty_cell(library, top)
     time_ps = scale(library, "time_unit", {"ps": 1.0, "ns": 1000.0, "fs": 0.001})
@@ -176,9 +198,15 @@ def view_timing(path, top):
     pins = liberty_pins(library, cell)
     worst = None
     periods = {}
+    holds = {}
     for name, pin in pins.items():
         for timing in pin.find("timing"):
             kind = timing.attrs.get("timing_type")
+            if kind in ("hold_rising", "hold_falling") and pin.attrs.get("direction") != "output":
+                for table in timing.find("rise_constraint") + timing.find("fall_constraint"):
+                    holds.setdefault(name, []).append((timing.attrs.get("related_pin", "?"),
+                                                       max(hold_values(table, templates)) * time_ps,
+                                                       max(numbers(table.attrs["values"])) * time_ps))
             if kind == "minimum_period":
                 tables = timing.find("rise_constraint") + timing.find("fall_constraint")
                 periods[name] = max(table_value(table, templates, slew, load) for table in tables) * time_ps
@@ -188,7 +216,22 @@ def view_timing(path, top):
                 delay = table_value(table, templates, slew, load) * time_ps
                 if worst is None or delay > worst[0]:
                     worst = (delay, name, timing.attrs.get("related_pin", "?"))
-    return set(pins), worst, periods
+    return set(pins), worst, periods, holds
+
+
+def read_reference(path):
+    """{clock: (reference pin, early arrival in ps)} from a view's .ref file."""
+    found = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            clock, pin, arrival = words
+            found[clock] = (pin, float(arrival))
+        except ValueError:
+            raise ValueError(f"line {number} is not 'clock pin arrival': {line.strip()}") from None
+    return found
 
 
 # VERILOG, LEF AND DEF
@@ -264,19 +307,40 @@ def main():
     parser.add_argument("--dir", type=Path, required=True, help="handoff folder")
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="final DEF of the block")
     parser.add_argument("--top", default="timpani_pmi")
-    for corner in CORNERS:
-        parser.add_argument(f"--{corner}", type=Path, help=f"{corner} timing view in place of the folder's")
+    parser.add_argument("--modes", default=" ".join(MODES), help="modes whose SDC the folder holds")
+    parser.add_argument("--view-modes", help="modes whose timing views the folder holds; default --modes")
+    parser.add_argument("--view", action="append", default=[], metavar="MODE_CORNER=PATH",
+                        help="timing view in place of the folder's")
+    parser.add_argument("--ref", action="append", default=[], metavar="MODE_CORNER=PATH",
+                        help="reference arrivals in place of the folder's")
     parser.add_argument("--lef", type=Path, help="abstract in place of the folder's")
     parser.add_argument("--netlist", type=Path, help="netlist in place of the folder's")
+    parser.add_argument("--no-gds", action="store_true", help="the folder has no GDS")
     args = parser.parse_args()
 
     top = args.top
-    views = {corner: getattr(args, corner) or args.dir / f"{top}_{corner}.lib" for corner in CORNERS}
+    modes = args.modes.split()
+    view_modes = (args.view_modes or args.modes).split()
+    views = {(mode, corner): args.dir / f"{top}_{mode}_{corner}.lib" for mode in view_modes for corner in CORNERS}
+    for override in args.view:
+        name, _, path = override.partition("=")
+        mode, _, corner = name.rpartition("_")
+        if (mode, corner) not in views:
+            parser.error(f"--view {override}: no view {name} among {' '.join(view_modes)} at {' '.join(CORNERS)}")
+        views[(mode, corner)] = Path(path)
+    references = {key: args.dir / f"{top}_{key[0]}_{key[1]}.ref" for key in views}
+    for override in args.ref:
+        name, _, path = override.partition("=")
+        mode, _, corner = name.rpartition("_")
+        if (mode, corner) not in references:
+            parser.error(f"--ref {override}: no view {name} among {' '.join(view_modes)} at {' '.join(CORNERS)}")
+        references[(mode, corner)] = Path(path)
     lef = args.lef or args.dir / f"{top}.lef"
     netlist = args.netlist or args.dir / f"{top}.v"
-    sdcs = [args.dir / f"{top}_{mode}.sdc" for mode in MODES]
-    files = [args.dir / f"{top}.gds", lef, netlist, args.dir / f"{top}.spef", args.dir / "scan_chains.tsv"]
-    files += sdcs + list(views.values()) + [args.def_file]
+    sdcs = [args.dir / f"{top}_{mode}.sdc" for mode in modes]
+    files = [] if args.no_gds else [args.dir / f"{top}.gds"]
+    files += [lef, netlist, args.dir / f"{top}.spef", args.dir / "scan_chains.tsv"]
+    files += sdcs + list(views.values()) + list(references.values()) + [args.def_file]
     files = list(dict.fromkeys(files))
 
     failures = []
@@ -294,7 +358,7 @@ def main():
             fail(f"{path} is empty")
         else:
             present.add(path)
-    print(f"files: {len(present)} of {len(files)} present and not empty")
+    print(f"files: {len(present)} of {len(files)} present and not empty" + (", no GDS asked for" if args.no_gds else ""))
     for path in sdcs:
         if path in present and "create_clock" not in path.read_text():
             fail(f"{path} creates no clock")
@@ -306,11 +370,12 @@ def main():
         if not ports:
             fail(f"{netlist}: module {top} has no ports")
     measures = {}
-    for corner, path in views.items():
+    for (mode, corner), path in views.items():
         if path not in present:
             continue
+        name = f"{mode}_{corner}" + ("" if path.name == f"{top}_{mode}_{corner}.lib" else f" ({path.name})")
         try:
-            pins, worst, periods = view_timing(path, top)
+            pins, worst, periods, holds = view_timing(path, top)
         except (ValueError, KeyError, IndexError) as error:
             fail(f"{path} can't be read: {error}")
             continue
@@ -321,12 +386,56 @@ def main():
             fail(f"{path.name} has no clock-to-output arc")
             continue
         delay, pin, clock = worst
-        measures.setdefault("worst clock-to-output", {})[corner] = delay
-        for name, period in periods.items():
-            measures.setdefault(f"{name} minimum period", {})[corner] = period
-        listed = ", ".join(f"{name} {period:.1f} ps" for name, period in sorted(periods.items()))
-        print(f"{corner}: {len(pins)} pins, worst clock-to-output {delay:.1f} ps ({clock} to {pin}), "
+        measures.setdefault((mode, "worst clock-to-output"), {})[corner] = delay
+        for clock_pin, period in periods.items():
+            measures.setdefault((mode, f"{clock_pin} minimum period"), {})[corner] = period
+        listed = ", ".join(f"{clock_pin} {period:.1f} ps" for clock_pin, period in sorted(periods.items()))
+        print(f"{name}: {len(pins)} pins, worst clock-to-output {delay:.1f} ps ({clock} to {pin}), "
               f"minimum period {listed}")
+
+        # Input hold
+        # The hold constraints count from the clock port, and a minimum input delay of 0 from the
+        # early arrival at the clock's reference register, so that arrival is taken off. It was
+        # measured with an ideal edge at the clock port, so each table is read at its smallest
+        # clock transition, and at every data transition.
+        if not holds:
+            fail(f"{path.name} has no hold check at any input pin")
+            continue
+        reference = references[(mode, corner)]
+        if reference not in present:
+            print(f"{name}: input hold not judged without {reference.name}")
+            continue
+        try:
+            arrivals = read_reference(reference)
+        except ValueError as error:
+            fail(f"{reference} can't be read: {error}")
+            continue
+        counted = {}
+        unlisted = {}
+        for input_pin, checks in holds.items():
+            for clock_pin, value, _ in checks:
+                if clock_pin not in arrivals:
+                    unlisted.setdefault(clock_pin, set()).add(input_pin)
+                    continue
+                value -= arrivals[clock_pin][1]
+                if input_pin not in counted or value > counted[input_pin][0]:
+                    counted[input_pin] = (value, clock_pin)
+        for clock_pin, inputs in sorted(unlisted.items()):
+            fail(f"{reference.name} has no line for {clock_pin}, the related clock of hold checks at "
+                 f"{len(inputs)} inputs")
+        raw, raw_pin = max((value, input_pin) for input_pin, checks in holds.items() for _, _, value in checks)
+        if not counted:
+            continue
+        largest, hold_pin = max((value, input_pin) for input_pin, (value, _) in counted.items())
+        clock_pin = counted[hold_pin][1]
+        positive = sorted(input_pin for input_pin, (value, _) in counted.items() if value > 0)
+        print(f"{name}: largest input hold requirement {largest:.1f} ps at {hold_pin} from the reference register "
+              f"({clock_pin} at {arrivals[clock_pin][1]:.2f} ps), {len(positive)} of {len(counted)} inputs above 0 ps; "
+              f"{raw:.1f} ps at {raw_pin} from the clock port")
+        if positive:
+            fail(f"{path.name} has a positive hold requirement from the reference register at {len(positive)} of "
+                 f"{len(counted)} inputs, up to {largest:.1f} ps at {hold_pin}")
+
     if lef in present and args.def_file in present:
         (width, height), lef_pins = lef_macro(lef, top)
         die_width, die_height, units = def_die(args.def_file)
@@ -341,11 +450,11 @@ def main():
     # Corner order
     # A fast view that is not faster than the slow one was written with the slow libraries
     # loaded. With both corners in one session, the fast view took the slow minimum period.
-    for name, values in measures.items():
+    for (mode, name), values in measures.items():
         for lower, upper in (("fast", "slow"), ("fast", "typical"), ("typical", "slow")):
             if lower in values and upper in values and not values[lower] < values[upper]:
-                fail(f"{lower} view's {name} ({values[lower]:.1f} ps) is not below the {upper} view's "
-                     f"({values[upper]:.1f} ps)")
+                fail(f"{mode} {lower} view's {name} ({values[lower]:.1f} ps) is not below the {mode} {upper} "
+                     f"view's ({values[upper]:.1f} ps)")
 
     if failures:
         print(f"HANDOFF FAIL: {len(failures)} problems")

@@ -133,3 +133,25 @@ scheme = "other"
 from = ["u_ahb_regs.rbuf_ren", "u_ahb_regs.rbuf_raddr", "u_report_buf.u_ram.u_macro.rdata_out"]
 modes = ["bist"]
 reason = "while BIST holds the report buffer on core_clk, the AHB side has acknowledged the hold and issues no read"
+
+# HANDOFF
+# make handoff-commit copies the text views of build/handoff into handoff/.
+[[rebuilt]]
+committed = "handoff/timpani_pmi.lef"
+built = "build/handoff/timpani_pmi.lef"
+
+[[rebuilt]]
+committed = "handoff/timpani_pmi_*.lib"
+built = "build/handoff/timpani_pmi_*.lib"
+
+[[rebuilt]]
+committed = "handoff/timpani_pmi_*.ref"
+built = "build/handoff/timpani_pmi_*.ref"
+
+[[rebuilt]]
+committed = "handoff/timpani_pmi_*.sdc"
+built = "build/handoff/timpani_pmi_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/scan_chains.tsv"
+built = "build/handoff/scan_chains.tsv"
