@@ -116,6 +116,37 @@ layout-png: $(FINAL_DEF)
 	  openroad -exit -no_init -threads 2 scripts/layout_png.tcl
 	DEF_FILE=$< PNG_FILE=runs/timpani_pmi_small.png PNG_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 2 scripts/layout_png.tcl
+
+# Insertion delay of every clock in func and capture at each corner, for the top's balancing.
+# The figures are nominal, without on-chip variation derates. Only core_clk has a limit.
+CLOCK_INSERTION_DIR = $(CHECK_DIR)/clock_insertion
+.PHONY: clock-insertion
+clock-insertion: $(FINAL_NETLIST) $(FINAL_SPEF)
+	mkdir -p $(CLOCK_INSERTION_DIR)
+	rm -f $(CHECK_DIR)/clock_insertion.txt $(CLOCK_INSERTION_DIR)/results.txt
+	status=0; \
+	for clock in core_clk ahb_clk tck; do \
+	  report=insertion_$$clock; [ $$clock = core_clk ] && report=insertion; \
+	  for mode in func capture; do \
+	    for corner in slow typical fast; do \
+	      rm -f $(CLOCK_INSERTION_DIR)/$${report}_$${mode}_$$corner.txt; \
+	      CLOCK=$$clock MODE=$$mode CORNER=$$corner NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) \
+	        REPORT_DIR=$(CLOCK_INSERTION_DIR) \
+	        sta -exit -threads 4 scripts/check_insertion.tcl > $(CLOCK_INSERTION_DIR)/$${clock}_$${mode}_$$corner.log 2>&1 \
+	        || status=1; \
+	      cat $(CLOCK_INSERTION_DIR)/$${report}_$${mode}_$$corner.txt >> $(CLOCK_INSERTION_DIR)/results.txt 2>/dev/null \
+	        || { echo "$$clock $$mode $$corner: no result, see $(CLOCK_INSERTION_DIR)/$${clock}_$${mode}_$$corner.log"; status=1; }; \
+	    done; \
+	  done; \
+	done; \
+	{ echo "# make clock-insertion on $(FINAL_NETLIST) and $(FINAL_SPEF), without derates"; \
+	  awk 'BEGIN { printf "%-9s %-8s %-8s %9s %9s %7s  %s\n", "clock", "mode", "corner", "least ps", "most ps", "sinks", "result" } \
+	       $$4 != "insertion" || $$7 != "to" || $$12 != "sinks" { print "unparsed: " $$0 > "/dev/stderr"; bad = 1; next } \
+	       { sub(/:$$/, "", $$2); result = ($$0 ~ /, pass \(/) ? "pass" : "FAIL"; \
+	         printf "%-9s %-8s %-8s %9.1f %9.1f %7d  %s\n", $$3, $$1, $$2, $$6, $$8, $$11, result } \
+	       END { exit bad }' $(CLOCK_INSERTION_DIR)/results.txt; } > $(CHECK_DIR)/clock_insertion.txt || status=1; \
+	cat $(CHECK_DIR)/clock_insertion.txt; \
+	exit $$status
 include tools/checks.mk
 
 # CONTINUOUS INTEGRATION
@@ -149,7 +180,7 @@ layout-timing: final views
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_ARGS ?=
 .PHONY: signoff project-checks
-signoff: final views
+signoff: final views handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \

@@ -2,7 +2,16 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set limit_ps [expr {[info exists ::env(LIMIT_PS)] ? $::env(LIMIT_PS) : 380.0}]
+set clock_name [expr {[info exists ::env(CLOCK)] ? $::env(CLOCK) : "core_clk"}]
+
+# Only core_clk has a cap. Another clock is measured without a limit unless LIMIT_PS is given.
+if {[info exists ::env(LIMIT_PS)]} {
+  set limit_ps $::env(LIMIT_PS)
+} elseif {$clock_name eq "core_clk"} {
+  set limit_ps 380.0
+} else {
+  set limit_ps ""
+}
 set macros {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 
 # LIBRARIES
@@ -28,7 +37,7 @@ read_spef $::env(SPEF)
 unset_timing_derate
 
 # CLOCK PINS
-# Every register, latch and macro clock pin that core_clk alone reaches in this mode. A pin
+# Every register, latch and macro clock pin that the clock alone reaches in this mode. A pin
 # that another clock reaches too (behind the report buffer's clock mux) is counted apart,
 # because its arrival would be the later clock's.
 set all_sinks [concat [all_registers -clock_pins] \
@@ -37,34 +46,49 @@ set sinks {}
 set shared 0
 foreach pin $all_sinks {
   set names [lmap clock [get_property $pin clocks] { get_full_name $clock }]
-  if {$names eq "core_clk"} {
+  if {$names eq $clock_name} {
     lappend sinks $pin
-  } elseif {"core_clk" in $names} {
+  } elseif {$clock_name in $names} {
     incr shared
   }
 }
-set period [get_property [get_clocks core_clk] period]
+set period [get_property [get_clocks $clock_name] period]
 
 # INSERTION DELAY
-# The arrival of each clock edge at each sink, from the clock port with propagated clocks.
-# A falling edge arrives half a period late, which is taken off.
+# The latest clock arrival at each edge of each sink, from the clock port with propagated clocks,
+# less the time of the clock edge that it comes from (half a period for a falling edge). Only
+# clock paths count, because data reaches some clock pins too: the report buffer's clock mux
+# passes its enable, launched on the falling edge, into the read clock.
+proc latency {pin edge} {
+  global clock_name period
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name source] || $name ne $clock_name} {
+      continue
+    }
+    set time [expr {[sta::time_sta_ui [$path arrival]] - ($source eq "v" ? $period / 2 : 0.0)}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Arrivals are found on demand, so a report fills them in first.
+report_worst_slack -max -digits 1
 set worst 0.0
 set least 1e9
 set worst_pin ""
 set count 0
 foreach pin $sinks {
-  set rise [get_property $pin arrival_max_rise]
-  set fall [get_property $pin arrival_max_fall]
-  set delay ""
-  if {$rise ne ""} {
-    set delay $rise
-  }
-  if {$fall ne "" && ($delay eq "" || $fall - $period / 2 > $delay)} {
-    set delay [expr {$fall - $period / 2}]
-  }
-  if {$delay eq ""} {
+  set delays [lsearch -all -inline -not [list [latency $pin rise] [latency $pin fall]] ""]
+  if {![llength $delays]} {
     continue
   }
+  set delay [tcl::mathfunc::max {*}$delays]
   incr count
   if {$delay > $worst} {
     set worst $delay
@@ -73,11 +97,19 @@ foreach pin $sinks {
   set least [expr {min($least, $delay)}]
 }
 
-set verdict [expr {$count > 0 && $worst <= $limit_ps ? "pass" : "FAIL"}]
-set line [format "%s %s: core_clk insertion delay %.1f to %.1f ps over %d sinks (%d shared with other clocks), limit %.0f ps, %s (%s)" \
-  $mode $corner $least $worst $count $shared $limit_ps $verdict $worst_pin]
+# REPORT
+set measured [format "%s %s: %s insertion delay %.1f to %.1f ps over %d sinks (%d shared with other clocks)" \
+  $mode $corner $clock_name $least $worst $count $shared]
+if {$limit_ps eq ""} {
+  set verdict [expr {$count > 0 ? "pass" : "FAIL"}]
+  set line [format "%s, no limit, %s (%s)" $measured $verdict $worst_pin]
+} else {
+  set verdict [expr {$count > 0 && $worst <= $limit_ps ? "pass" : "FAIL"}]
+  set line [format "%s, limit %.0f ps, %s (%s)" $measured $limit_ps $verdict $worst_pin]
+}
 puts $line
-set report [open $::env(REPORT_DIR)/insertion_${mode}_$corner.txt w]
+set report_name [expr {$clock_name eq "core_clk" ? "insertion" : "insertion_$clock_name"}]
+set report [open $::env(REPORT_DIR)/${report_name}_${mode}_$corner.txt w]
 puts $report $line
 close $report
 if {$verdict ne "pass"} {
