@@ -8,38 +8,131 @@ reset pins on the south edge. The outline is fixed at RTL freeze: the die is
 299.592 x 201.150 um (60,263 um2) at LANES = 2 (see Timpani-PMI specification,
 Floorplan).
 
+These notes describe layout flow12, the final layout, and each figure names
+the target or run that gives it. Sign-off timing of flow12 (run quick12) met
+every mode at the slow, typical and fast corners, with a worst setup slack
+of +17.4 ps and a worst hold slack of +8.7 ps.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from the final routed database. The
-names follow the pattern shown, and the integrator sets the exact paths.
+``make handoff`` builds the views below from the final routed database into
+``build/handoff``. The text views are also committed under ``handoff/``, where
+``make handoff-commit`` copies them from ``build/handoff``. Sign-off checks
+that each committed view equals the one just built, with Liberty figures
+within 1% or 0.5 ps. The GDS, netlist and SPEF stay in ``build/handoff`` and
+are not committed.
 
-==================  ===============================================  =============================================
-view                file                                             use in the top
-==================  ===============================================  =============================================
-GDS                 ``build/handoff/timpani_pmi.gds``                layout, merged into the top's GDS
-LEF                 ``build/handoff/timpani_pmi.lef``                outline, pins and blockages for placement
-Liberty             ``build/handoff/timpani_pmi_<corner>.lib``       timing abstract of the ports in func mode, one
-                                                                     file for each of slow, typical and fast
-netlist             ``build/handoff/timpani_pmi.v``                  final netlist, for simulation and LVS
-SPEF                ``build/handoff/timpani_pmi.spef``               parasitics of the block's own nets
-SDC                 ``build/handoff/timpani_pmi_<mode>.sdc``         constraints of each mode (func, shift,
-                                                                     capture, bist, tap), written out flat
-scan chain order    ``build/handoff/scan_chains.tsv``                chain order for pattern generation
-==================  ===============================================  =============================================
+================  =====================================  =========  ==========================================
+view              file                                   committed  use in the top
+================  =====================================  =========  ==========================================
+GDS               ``timpani_pmi.gds``                    no         layout, merged into the top's GDS
+LEF               ``timpani_pmi.lef``                    yes        outline, pins and blockages for placement
+Liberty           ``timpani_pmi_<mode>_<corner>.lib``    yes        timing abstract of the ports, for each
+                                                                    mode at slow, typical and fast
+reference         ``timpani_pmi_<mode>_<corner>.ref``    yes        each clock's reference register and its
+                                                                    early arrival, beside each Liberty view
+netlist           ``timpani_pmi.v``                      no         final netlist, for simulation and LVS
+SPEF              ``timpani_pmi.spef``                   no         parasitics of the block's own nets
+SDC               ``timpani_pmi_<mode>.sdc``             yes        constraints of each mode (func, shift,
+                                                                    capture, bist, tap), written out flat
+scan chain order  ``scan_chains.tsv``                    yes        chain order for pattern generation
+================  =====================================  =========  ==========================================
 
-Each Liberty view is written in a session that loads only its own corner,
-because with several corners loaded the fast view took the slow corner's
-figures. The views are written without input drivers, since the view writer
-would add the driver's delay to every arc. Without the drivers, three input
-paths read a hold requirement of 1.7 to 4.9 ps at the pins (ahb_hwrite into
-the AHB slave and cov_last into ingest, with a minimum input delay of 0), and
-the top must meet it from its own side. The views cover func mode only. The
-macros have typical timing alone, which is used at all three corners. The
-abstract blocks every layer over the whole die. ``scripts/check_handoff.py``
-checks that every view is present, that each Liberty view and the abstract
-carry every port, that the fast view is faster than the typical and the slow
-one, and that the abstract has the die's size.
+Each text view begins with a comment that says it is generated and by which
+targets. The writer's own first lines, which name the tool, its version and
+the library files, are replaced by that comment, so a rebuild from the same
+layout gives the same bytes. The abstract blocks every layer over the whole
+die.
+
+Timing views by mode
+~~~~~~~~~~~~~~~~~~~~
+
+=======  ============================================  ===========================
+mode     Liberty views and reference files             SDC
+=======  ============================================  ===========================
+func     ``timpani_pmi_func_<corner>.lib``, ``.ref``   ``timpani_pmi_func.sdc``
+shift    ``timpani_pmi_shift_<corner>.lib``, ``.ref``  ``timpani_pmi_shift.sdc``
+capture  ``timpani_pmi_func_<corner>.lib``, ``.ref``   ``timpani_pmi_capture.sdc``
+bist     ``timpani_pmi_bist_<corner>.lib``, ``.ref``   ``timpani_pmi_bist.sdc``
+tap      ``timpani_pmi_func_<corner>.lib``, ``.ref``   ``timpani_pmi_tap.sdc``
+=======  ============================================  ===========================
+
+Each Liberty view is written in a session of its own that loads only its own
+corner, because with several corners loaded the fast view took the slow
+corner's figures. The session reads the mode's sign-off constraints
+(``sdc/<mode>.sdc``) with the clock tree built and without input drivers
+(``::sdc_input_drivers`` at 0), since the view writer would add the driver's
+delay to every arc, the clock ports' too. The macros have typical timing
+alone, which is used at all three corners. Each mode's SDC is written out
+flat at the slow corner, so its port budgets name the reference registers of
+this layout.
+
+Hold at the input pins counts from the early clock arrival at the port
+budgets' reference register, where a minimum input delay of 0 starts, and not
+from the clock port. The ``.ref`` file beside each Liberty view gives that
+register and its early arrival for each clock in the same mode and corner,
+without input drivers, and every input meets hold at a minimum input delay of
+0 once this arrival is taken off the view's hold constraints. The top must
+balance its clock so that the reference register sees the top's launch clock
+edge at the same time.
+
+We write all fifteen views and compare them pin by pin
+(``scripts/compare_views.py``), with the same tolerance as sign-off. capture
+and tap give the same arcs and constraints as func at every pin and corner,
+so they are handed off with the func views and ``.ref`` files, whose arrivals
+must agree as well. shift, with its own periods and scan budgets, and bist,
+with the report buffer read on core_clk, differ from func and keep their own
+views. ``make handoff`` writes the comparison to
+``build/handoff-work/modes.txt`` and fails if a mode that is handed off with
+another mode's views no longer matches them (``HANDOFF_SHARED`` in the make
+include).
+
+Checks
+~~~~~~
+
+``scripts/check_handoff.py`` checks every file that ``make handoff`` writes:
+
+* every view is present and not empty, and each SDC creates a clock,
+* each Liberty view and the abstract carry every port of the netlist,
+* within each mode the fast view is faster than the typical one and the
+  typical one faster than the slow one, in the worst clock-to-output delay
+  and in each clock's minimum period,
+* the abstract has the die's size,
+* every clock that an input's hold check names has a line in the view's
+  ``.ref`` file,
+* no input has a positive hold requirement from the reference register. Each
+  hold_rising and hold_falling table at an input pin is read at its smallest
+  clock transition and every data transition, and the clock's reference
+  arrival is taken off. Every value must be at or below 0 ps.
+
+The check prints each view's largest input hold requirement from the
+reference register and its pin, and beside it the largest raw value, which
+counts from the clock port and so contains the clock insertion delay. The
+build log gives, for each view, the worst input hold slack counted from the
+reference register, as sign-off's constraints see it.
+
+``make handoff-check-bad`` runs both scripts on planted faults, and each must
+fail: the slow view given as the fast one, a fast view written with the slow
+corner loaded too, a view without its tdo pin, an abstract wider than the
+die, a folder without the bist views, a view with one input hold value
+2.5 ps above the tck reference arrival, a folder without one ``.ref`` file, a
+``.ref`` file without its tck line, a tap view that differs from func in one
+hold value by more than the tolerance, and a tap ``.ref`` file whose tck
+arrival is 5 ps later than func's.
+
+============================  ===============================================================
+target                        does
+============================  ===============================================================
+``make handoff``              builds ``build/handoff``, compares the modes and runs the check
+``make handoff-commit``       copies the text views into ``handoff/``
+``make handoff-check-bad``    runs the check and the comparison on the planted faults
+============================  ===============================================================
+
+The inputs and folders are make variables (``HANDOFF_SOURCE``,
+``HANDOFF_DIR``, ``HANDOFF_WORK`` and the rest), so the views can be written
+from a copy of the layout. ``HANDOFF_GDS_COPY=0`` leaves the GDS out, for a
+copy that has none.
 
 The BIST and TAP register description is Interface, in its TAP and Memory
 BIST sections.
@@ -59,16 +152,52 @@ ahb_clk in phase from one clock at 5 ns, and the block is timed that way.
 core_clk insertion delay inside the block is capped at 380 ps in func and
 capture. The top sets this cap so that the block's port registers can be
 balanced with those of the channel estimator and the CSI encoder. The port
-budgets below count from the mean clock arrival at the block's port
-registers, so the top's tree must bring its own port registers to the same
-arrival, within its skew budget.
+budgets below count from a register near the mean clock arrival, so the
+top's tree must bring its own interface registers to the same arrival,
+within its skew budget.
+
+``make clock-insertion`` measures each clock from its pin to every register,
+latch and macro clock pin that it alone reaches, on layout flow12 with its
+extracted parasitics, and writes ``build/flow/checks/clock_insertion.txt``.
+A sink counts with the later of its two edges, each
+from the clock edge it follows, so the TAP's falling-edge flops count from
+the falling edge of tck. Only clock paths count. Note that the enable of the
+report buffer's clock mux also reaches the buffer's read clock pin, as data
+launched on the falling edge of ahb_clk, and the pin's plain arrival would
+read about 1.5 ns.
+
+The figures are nominal, without the on-chip variation derates of sign-off
+(5% on cells and nets, 10% on the macros). They count from the
+BUFx2_ASAP7_75t_L that sign-off puts on every input, the clock pins too, so
+they include that driver's delay into the clock pin (see Open items).
+capture gives the same figures as func for every clock at every corner.
+
+========  ======  ===============  ===============  ===============
+clock     sinks   slow, ps         typical, ps      fast, ps
+========  ======  ===============  ===============  ===============
+core_clk  25,737  304.6 to 359.5   231.9 to 277.2   188.4 to 229.3
+ahb_clk   462     181.2 to 250.1   134.5 to 183.0   107.9 to 146.5
+tck       52      113.2 to 120.6   79.6 to 86.0     63.2 to 69.4
+========  ======  ===============  ===============  ===============
+
+core_clk is within its 380 ps cap at every corner, 20.5 ps under it at the
+slow corner (``make check-insertion`` checks the cap alone).
 
 Port timing
 -----------
 
 Each budget is the external delay that the block was closed against. The
 top's path from its launching register to the pin, or from the pin to its
-capturing register, must fit in it.
+capturing register, must fit in it. The minimum external delay is 0 on
+every port with a budget, so the top's shortest path to an input must also
+meet the hold requirement that the Liberty views give at that pin.
+
+A budget counts from the clock arrival at one reference register of the
+port's clock, the register whose arrival is nearest the mean arrival over
+all that clock's registers at every corner. The flat SDC of each mode in the
+hand-off names the reference registers of layout flow12. The top's tree must
+bring its own interface registers to the same arrival, within its skew
+budget (see Clocks and insertion delay).
 
 =========================  ==================================  ========  ====================================
 interface                  ports                               clock     top's share of the cycle
@@ -77,19 +206,86 @@ covariance stream, west    cov_valid, cov_ready, cov_data,     core_clk  272 ps 
                            cov_last
 report stream, east        rpt_valid, rpt_ready, rpt_data,     core_clk  340 ps in and out
                            rpt_last
-AHB-Lite, south            ahb_*                               ahb_clk   1.1 ns in and out
+AHB-Lite, south            ahb_rst_n and the bus ports         ahb_clk   1.1 ns in and out
 TAP, south                 tms, tdi                            tck       10 ns in
 TAP, south                 tdo, tdo_en                         tck       10 ns out, from the falling edge
-scan, south                scan_en, scan_in, scan_out          shift     2.5 ns in and out
+scan, south                scan_en, scan_in, scan_out          shift     2.5 ns in and out, in shift only
 =========================  ==================================  ========  ====================================
 
-In shift every functional port also has 2.5 ns. Every port was timed with a
-BUFx2_ASAP7_75t_L driver and a 4 fF load. An input driven more weakly, or an
-output loaded more heavily, must be timed again by the top with its own
-figures.
+=======  ===================================================================
+mode     port budgets
+=======  ===================================================================
+func     the table above
+capture  the table above
+bist     the table above
+tap      the table above
+shift    2.5 ns in and out on every functional and scan port, TAP ports as
+         above
+=======  ===================================================================
+
+Outside shift the scan ports have no budget. scan_en is held at 0,
+scan_out is not strobed, and scan_in reaches only disabled scan inputs, so
+it is bounded to 680 ps from the pin without a hold check. core_rst_n and
+trst_n are asynchronous and are bounded from the pin to 680 ps and 2 ns,
+again without a hold check. test_mode is held constant in every mode and is
+not timed.
+
+Sign-off drives every input with a BUFx2_ASAP7_75t_L and loads every port
+with 4 fF. The hand-off views are written without the drivers, so their
+input arcs start at the pin and the top adds its own driver. An output
+loaded more heavily than 4 fF must be timed again by the top with its own
+load.
 
 Both streams have a register slice at the block's pins, so on the block's
 side only wire and buffers lie between a pin and its flop.
+
+Pin positions
+-------------
+
+The table below is printed by ``scripts/pin_table.py`` from the PINS section
+of layout flow12's final DEF (``6_final.def`` of the ECO stage). Each
+position is the pin's centre along its edge, in um from the die's lower left
+corner: y on the west and east edges, x on the south edge. The north edge
+has no pins, and the supply comes in through the bumps (see IR drop).
+
+=====  ====================  ====  ========  =======  =====
+edge   ports                 pins  from, um  to, um   layer
+=====  ====================  ====  ========  =======  =====
+west   ``cov_last``          1     56.652    56.652   M4
+west   ``cov_ready``         1     57.324    57.324   M4
+west   ``cov_valid``         1     57.996    57.996   M4
+west   ``cov_data[127:0]``   128   58.668    144.492  M4
+south  ``scan_en``           1     60.876    60.876   M5
+south  ``test_mode``         1     62.844    62.844   M5
+south  ``scan_in[15:0]``     16    64.764    93.852   M5
+south  ``scan_out[15:0]``    16    95.772    124.860  M5
+south  ``tck``               1     162.780   162.780  M5
+south  ``tdi``               1     164.796   164.796  M5
+south  ``tdo``               1     166.764   166.764  M5
+south  ``core_clk``          1     167.628   167.628  M5
+south  ``core_rst_n``        1     167.820   167.820  M5
+south  ``tdo_en``            1     168.780   168.780  M5
+south  ``tms``               1     170.748   170.748  M5
+south  ``trst_n``            1     172.764   172.764  M5
+south  ``ahb_clk``           1     180.300   180.300  M5
+south  ``ahb_rst_n``         1     181.452   181.452  M5
+south  ``ahb_haddr[11:0]``   12    182.604   195.084  M5
+south  ``ahb_hburst[2:0]``   3     196.236   198.492  M5
+south  ``ahb_hprot[3:0]``    4     199.644   203.052  M5
+south  ``ahb_hrdata[31:0]``  32    204.156   239.340  M5
+south  ``ahb_hready``        1     240.492   240.492  M5
+south  ``ahb_hreadyout``     1     241.644   241.644  M5
+south  ``ahb_hresp``         1     242.748   242.748  M5
+south  ``ahb_hsel``          1     243.900   243.900  M5
+south  ``ahb_hsize[2:0]``    3     245.052   247.308  M5
+south  ``ahb_htrans[1:0]``   2     248.460   249.564  M5
+south  ``ahb_hwdata[31:0]``  32    250.716   285.900  M5
+south  ``ahb_hwrite``        1     287.052   287.052  M5
+east   ``rpt_last``          1     70.860    70.860   M4
+east   ``rpt_ready``         1     71.772    71.772   M4
+east   ``rpt_valid``         1     72.636    72.636   M4
+east   ``rpt_data[63:0]``    64    73.548    130.284  M4
+=====  ====================  ====  ========  =======  =====
 
 Resets
 ------
@@ -111,35 +307,63 @@ of their resets. After a core reset the block holds no configuration and
 keeps cov_ready low. The AHB side sends its committed set again by itself,
 so the top does not have to configure the block again.
 
-IR drop and supply
-------------------
-
-Static drops add from the package through the top's grid to the cells, so
-the 3% limit of the specification is divided between the levels. The
-block's share is 2.4% of the supply at its peak workload's power (3% at 1.25
-times the peak). It is analysed with the bumps above the block as ideal
-feed points. The top must budget its own grid, bumps and package with
-what is left and add the two drops when it checks the whole path.
+Power
+-----
 
 The peak workload is back-to-back 18-subband requests with all lanes and
 banks active. Of its power, 46.5 mW is the specified macro power (2.0 mW
-per covariance bank, 1.5 mW per accumulator, 0.5 mW for the report buffer).
-The whole block is expected at about 2 to 3 W/mm2, which is an estimate
-until the measured figure is recorded with the runs.
+per covariance bank, 1.5 mW per accumulator, 0.5 mW for the report buffer),
+and each macro carries exactly its specified figure in power and IR
+analysis. The specification estimates the whole block at about 2 to 3 W/mm2.
 
-The block's grid ends in an M8 and M9 mesh. It expects a bump array over the
-block at 48 um pitch, with VDD and VSS bumps alternating in a checkerboard,
-and the IR result holds only for that array. Signals inside the block use M1
-to M7, and M8 and M9 carry the supply, so the top routes no signal across
-the block.
+On layout flow12 sign-off measured 148.7 mW for the workload at TT (run
+full6), so the macros take 31% of it. Over the die of 60,263 um2 that is
+2.5 W/mm2, inside the specification's estimate.
+
+IR drop
+-------
+
+Static drops add from the package through the top's grid to the cells. The
+specification limits the drop to 3% of the supply on each rail at 1.25 times
+the peak workload's power. Static drop is linear in current, so the block
+holds its own grid to 2.4% at the peak, measured from the bumps, which the
+analysis takes as ideal feed points. The drop above the bumps, in the top's
+grid, bumps and package, is not in the block's result. The top must budget
+it and add the two drops when it checks the whole path.
+
+The block's grid ends in an M8 and M9 mesh, and the IR result holds only for
+the bump array of ``signoff/bumps.toml``. ``make bumps`` writes that file
+from the final DEF, and it matches the DEF of layout flow12.
+
+==========  ===============================================================
+bumps       array
+==========  ===============================================================
+pitch       48 um in both directions
+pattern     VDD and VSS alternating in a checkerboard, VDD at the lower left
+count       24, in 6 columns and 4 rows, 12 VDD and 12 VSS
+centres     x from 29.796 to 269.796 um, y from 28.575 to 172.575 um
+feed        one point a bump, on the M9 strap of its net 3 um beside the
+            bump's centre
+pad size    none in the file, which gives one feed point a bump
+==========  ===============================================================
+
+Signals inside the block use M1 to M7, and M8 and M9 carry the supply, so
+the top routes no signal across the block.
 
 Scan
 ----
 
-The block has 16 scan chains of nearly equal length (within 2%), from
-scan_in[15:0] to scan_out[15:0]. The chain order file of the hand-off gives
-the flops of each chain in shift order, and lockup latches are already in
-place wherever a chain crosses a clock domain.
+The block has 16 scan chains of 1,633 flops each, from scan_in[15:0] to
+scan_out[15:0]. The chain order file of the hand-off (``scan_chains.tsv``)
+gives each chain in shift order, one line a scan cell with its clock and
+whether it holds the scan input's value or its complement. Chains 11 to 15
+each pass once from core_clk to ahb_clk, and each has a lockup latch there,
+5 in all, which the file lists as ``lockup``.
+
+Within each clock domain the flops are ordered by clock leaf, after the
+clock tree is built, to keep the scan links on one branch of the tree. The
+order therefore belongs to one layout: the order file must come from the
+same layout as the netlist, layout flow12 for these views.
 
 =========  ==============================================================
 signal     use
@@ -160,11 +384,49 @@ TAP and memory BIST
 -------------------
 
 The block has its own IEEE 1149.1 TAP on tck, tms, tdi, tdo and trst_n.
-Interface, TAP gives its instruction codes, IDCODE and data registers. tdo_en
-is high while the TAP shifts and can enable the top's TDO driver. TDO and
-tdo_en change on the falling edge of tck.
+tdo_en is high while the TAP shifts and can enable the top's TDO driver. TDO
+and tdo_en change on the falling edge of tck. Memory BIST tests all 25
+macros through that TAP, with a pass bit per macro. A run requested during
+a search starts after that search's report has been sent, and the block
+takes no covariance until the run ends.
 
-Memory BIST tests all 25 macros through that TAP, with a pass bit per macro.
-Interface, Memory BIST gives the procedure. A run requested during a search
-starts after that search's report has been sent, and the block takes no
-covariance until the run ends.
+Interface is the register description of the hand-off:
+
+=================================================  ==========================
+what                                               where in Interface
+=================================================  ==========================
+instruction register, codes and data registers     TAP
+IDCODE                                             TAP
+MBIST_CTRL and the MBIST_STATUS bits               TAP
+BIST procedure and its run time                    Memory BIST
+what a run does to the report buffer               Memory BIST
+trst_n length and its release with tms high        Resets
+BIST requested during a search                     Requests that meet
+=================================================  ==========================
+
+Open items
+----------
+
+* The macros have typical timing views only, so timing through them at the
+  slow and fast corners is an estimate, in sign-off and in the hand-off
+  views.
+* The hand-off views carry the clock insertion delay of layout flow12, since
+  their arcs count from the block's clock ports. The top must balance to the
+  figures of Clocks and insertion delay, and a new layout needs new views
+  and figures.
+* The insertion figures include the modelled driver's delay into each clock
+  pin, because the target reads the sign-off constraints. The same script
+  with the constraints read without drivers, as the hand-off views are
+  written, gives 13 to 26 ps less on core_clk, 15 to 28 ps less on ahb_clk
+  and 20 to 46 ps less on tck on layout flow12, from the fast to the slow
+  corner. No target measures from the bare pin yet.
+* The insertion figures are nominal. The top's own analysis with on-chip
+  variation will see the spread of its derates on top of them.
+* The specification does not give the top's share of the supply drop. The
+  block's result covers its own grid from the bumps down.
+* The views' minimum_period for core_clk is 681.2 ps in bist at the slow
+  corner, 1.2 ps over the 680 ps clock, although sign-off met setup in bist
+  at SS with 17.4 ps to spare. The figure was not traced to its path. The
+  flat SDCs are written with the input drivers, so their core_clk reference
+  register at the slow corner differs from the one that the ``.ref`` file
+  names for the views.
