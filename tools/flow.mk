@@ -177,12 +177,14 @@ flow-early: $(FLOW_BUILD)/3_place.def views
 # estimated from placement in both.
 SPLIT_DIR = $(FLOW_BUILD)/hold_split
 SPLIT_STAGES = 4_cts 5_1_grt
+# links with a hold slack under this margin (ps) are written
+SPLIT_MARGIN_PS ?= 10
 .PHONY: scan-hold-split
 scan-hold-split:
 	for stage in $(SPLIT_STAGES); do \
 	  mkdir -p $(SPLIT_DIR)/$$stage; \
 	  for mode in func shift; do \
-	    SPLIT_DB=$(FLOW_RESULTS)/$$stage.odb SPLIT_OUT=$(SPLIT_DIR)/$$stage SPLIT_REMOVE_HOLD=1 SPLIT_MODE=$$mode \
+	    SPLIT_MARGIN_PS=$(SPLIT_MARGIN_PS) SPLIT_DB=$(FLOW_RESULTS)/$$stage.odb SPLIT_OUT=$(SPLIT_DIR)/$$stage SPLIT_REMOVE_HOLD=1 SPLIT_MODE=$$mode \
 	      SPLIT_SDC_DIR=$(PROJECT_DIR)/sdc laypnr -exit -threads $(NUM_CORES) $(PROJECT_DIR)/scripts/scan_hold_split.tcl \
 	      > $(SPLIT_DIR)/$$stage/split_$$mode.log 2>&1 || { tail -5 $(SPLIT_DIR)/$$stage/split_$$mode.log; exit 1; }; \
 	    grep '^Split' $(SPLIT_DIR)/$$stage/split_$$mode.log; \
