@@ -198,3 +198,19 @@ handoff-check-bad: $(HANDOFF_FILES) $(HANDOFF_ALL_VIEWS) $(HANDOFF_ALL_REFS)
 	! $(HANDOFF_COMPARE) --ref tap_fast=$(HANDOFF_BAD)/tap_fast.ref > $(HANDOFF_BAD)/tap_ref_differs.txt
 	grep '^FAIL tap differs from func in its reference arrivals: tck reference arrival [0-9.]* ps against [0-9.]* ps at fast$$' $(HANDOFF_BAD)/tap_ref_differs.txt
 	echo "check_handoff.py and compare_views.py fail as they must on all ten bad inputs"
+
+# MINIMUM PERIOD TRACE
+# Traces the core_clk minimum_period of one mode and corner (by default bist at slow, the view
+# whose figure is above the clock's period) to what sets it; see tools/trace_min_period.tcl.
+TRACE_VIEW ?= bist_slow
+TRACE_DIR = $(HANDOFF_WORK)/trace_$(TRACE_VIEW)
+.PHONY: handoff-trace
+handoff-trace: $(HANDOFF_ODB) $(HANDOFF_SPEF)
+	mkdir -p $(TRACE_DIR)
+	TRACE_DIR=$(TRACE_DIR) HANDOFF_CORNERS=$(lastword $(subst _, ,$(TRACE_VIEW))) HANDOFF_ODB=$(HANDOFF_ODB) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(PROJECT_DIR)/sdc/$(firstword $(subst _, ,$(TRACE_VIEW))).sdc \
+	  HANDOFF_DRIVERS=0 HANDOFF_SDC_OUT=$(TRACE_DIR)/flat.sdc \
+	  flock $(HANDOFF_WORK)/laypnr.lock laypnr -exit -threads 4 $(PROJECT_DIR)/tools/trace_min_period.tcl \
+	  > $(TRACE_DIR)/trace.log 2>&1 || { tail -20 $(TRACE_DIR)/trace.log; exit 1; }
+	grep -E '^(Handoff|Trace)|LPN-0006' $(TRACE_DIR)/trace.log | tee $(TRACE_DIR)/trace.txt
+	grep -q '^Trace: done' $(TRACE_DIR)/trace.txt
