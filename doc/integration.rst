@@ -426,7 +426,16 @@ Open items
   block's result covers its own grid from the bumps down.
 * The views' minimum_period for core_clk is 681.2 ps in bist at the slow
   corner, 1.2 ps over the 680 ps clock, although sign-off met setup in bist
-  at SS with 17.4 ps to spare. The figure was not traced to its path. The
-  flat SDCs are written with the input drivers, so their core_clk reference
+  at SS with 17.4 ps to spare. ``make handoff-trace`` traced it on the final
+  layout of the release run: it is the clock gating check at the AND gate of
+  the report buffer's read clock mux, whose enable register runs on the
+  falling edge of core_clk. That check meets setup with 13.7 ps at 680 ps,
+  but the view writer counts it into the minimum period. With that one check
+  left out in the same session, the view's figure is 666.8 ps, the least
+  period from the register paths, as in func. The bist view is committed as
+  written. A top that checks the block's minimum_period against core_clk in
+  bist at SS should take the block's sign-off result (setup met at 680 ps)
+  rather than this figure.
+* The flat SDCs are written with the input drivers, so their core_clk reference
   register at the slow corner differs from the one that the ``.ref`` file
   names for the views.
