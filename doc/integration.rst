@@ -11,7 +11,12 @@ Floorplan).
 These notes describe layout flow12, the final layout, and each figure names
 the target or run that gives it. Sign-off timing of flow12 (run quick12) met
 every mode at the slow, typical and fast corners, with a worst setup slack
-of +17.4 ps and a worst hold slack of +8.7 ps.
+of +17.4 ps and a worst hold slack of +8.7 ps. Release 1.0 (doc/release.rst)
+is this layout: the release run release1 rebuilt it from a fresh clone with
+the same final DEF byte for byte, ended SIGNOFF PASS with the release bars and
+the same figures, and its ``make project-checks`` gave the same insertion
+delays, input hold, IR drop and chain figures as these notes
+(runs/signoff_release1.rst).
 
 Hand-off views
 --------------

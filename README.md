@@ -18,31 +18,36 @@ accumulators and report buffer at the east end.
 
 ## Status
 
-The design is **signed off** at its targets: the whole sign-off run `full6`
-(runs/signoff_full6.rst) at commit 5e3f480 ended **SIGNOFF PASS**, with 29 checks
-passing and five not applicable, on the routed full-size layout flow12 in all five
-modes (func, shift, capture, bist, tap) at SS, TT and FF, including the outline goals
-and the committed hand-off views. signoff/pending is empty, and the run's figures
-stand in runs/signoff.csv. Every figure below comes from that run on that layout, or
-from the project's target scripts on the same layout where the run names
-`project-checks`.
+Release 1.0 is commit 8b74a21, tagged `v1.0` (doc/release.rst). The release run
+`release1` (runs/signoff_release1.rst) built it from a fresh clone with an empty
+build folder and ended **SIGNOFF PASS** with `signoff run signoff/timpani_pmi.toml
+--release`: 30 checks passed and four had nothing to judge, in all five modes
+(func, shift, capture, bist, tap) at SS, TT and FF, with the outline goals, every
+committed hand-off view compared with the one just built, and the figures within
+the bounds of runs/signoff.csv. `make project-checks` passed on the same layout.
+signoff/pending is empty. The fresh build's final DEF was byte for byte that of
+layout flow12, on which the whole run `full6` (commit 5e3f480,
+runs/signoff_full6.rst) had passed with the same figures and wrote
+runs/signoff.csv. Every figure below comes from run release1, from its sign-off
+report or, where the row names `project-checks`, from the project's target scripts
+in the same run, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, all modes, SS/TT/FF | >= 0 | +17.4 ps worst | signoff full6 |
-| hold, all modes, SS/TT/FF | >= 0 | +8.7 ps worst | signoff full6 |
-| input hold at the pins, no driver, min input delay 0 | <= 0 ps need | -13.6 ps largest, every view | project-checks (check_handoff.py) |
-| static IR drop per rail | <= 2.4% | 1.71% VDD, 1.43% VSS (bump sources) | signoff full6 |
-| core_clk insertion delay, func and capture | <= 380 ps | 359.5 ps at SS | project-checks (check_insertion.tcl) |
-| SLVT share of cells | <= 35% | 10.5% of 139,224 | project-checks (vt_share.sh) |
-| scan chains within 2% | 16 chains | 1,633 flops each, 5 lockup latches; shift simulation passes | project-checks |
-| BIST over 25 macros | < 12,000 cycles | 2,662 cycles | bench mbist, signoff full6 |
-| 18-subband report at two lanes | <= 20,000 cycles | 14,230 cycles | bench workload, signoff full6 |
-| coverage | 90% lines and branches | 99.3%, 98.0% | signoff full6 |
-| mutants caught | 85% all, 70% control | 96.7%, 75% | signoff full6 |
-| router DRC, deck DRC, LVS | 0, clean | 0, clean (sampled windows; no device LVS in the kit) | signoff full6 |
-| die area and aspect | <= 60,263 um2, 1.485 to 1.515 | 60,263 um2, 1.489 | signoff full6 (goals) |
-| workload power at TT | | 148.7 mW | signoff full6 |
+| setup, all modes, SS/TT/FF | >= 0 | +17.4 ps worst | release1 |
+| hold, all modes, SS/TT/FF | >= 0 | +8.7 ps worst | release1 |
+| input hold at the pins, no driver, min input delay 0 | <= 0 ps need | -13.6 ps largest, every view | release1 project-checks (check_handoff.py) |
+| static IR drop per rail | <= 2.4% | 1.71% VDD, 1.43% VSS (bump sources) | release1 |
+| core_clk insertion delay, func and capture | <= 380 ps | 359.5 ps at SS | release1 project-checks (check_insertion.tcl) |
+| SLVT share of cells | <= 35% | 10.5% of 139,224 | release1 project-checks (vt_share.sh) |
+| scan chains within 2% | 16 chains | 1,633 flops each, 5 lockup latches; shift simulation passes | release1 project-checks |
+| BIST over 25 macros | < 12,000 cycles | 2,662 cycles | release1 (bench mbist) |
+| 18-subband report at two lanes | <= 20,000 cycles | 14,230 cycles | release1 (bench workload) |
+| coverage | 90% lines and branches | 99.3%, 98.0% | release1 |
+| mutants caught | 85% all, 70% control | 96.7%, 75% | release1 |
+| router DRC, deck DRC, LVS | 0, clean | 0, clean (sampled windows; no device LVS in the kit) | release1 |
+| die area and aspect | <= 60,263 um2, 1.485 to 1.515 | 60,263 um2, 1.489 | release1 (goals) |
+| workload power at TT | | 148.7 mW | release1 |
 | hold buffers | | 8,182 (21,353 before the chains were ordered by clock leaf) | runs/pd_6_scan_hold.rst |
 | synthesized cells | about 120,000 planned at LANES = 2, the value nearest the asked-for 82,000 | 120,460 | runs/synth_count.rst |
 
@@ -52,14 +57,20 @@ The RTL is frozen (doc/spec.rst, RTL freeze), and the outline is fixed: die
 Closed: the whole sign-off with the outline goals, the project's target scripts,
 the scan link hold fix (runs/pd_6_scan_hold.rst), input hold at the pins, the
 hand-off views for every mode and corner (committed under handoff/ and compared
-by every whole run), RTL freeze and the outline.
+by every whole run), the integration notes (doc/integration.rst), RTL freeze, the
+outline, and release 1.0 with its notes (doc/release.rst).
 
 Open, none of it a failing check: the macros have typical timing only, so paths
 through them are estimates at SS and FF. Six mutants survive, each with the reason
 in doc/test.rst that no input at the ports shows it. About 7,800 hold buffers remain
-on functional paths and were not split by cause. CI takes about 42 minutes, above
-its aim of 30, because the sign-off command's constraint audit of the routed layout
-alone takes about 35.
+on functional paths and were not split by cause. The bist view at SS gives core_clk
+a minimum_period of 681.2 ps, over the 680 ps clock, though sign-off met setup there;
+`make handoff-trace` traced it to the read clock mux's gating check, which meets
+setup by 13.7 ps and which the view writer counts into the period (666.8 ps without
+it; runs/signoff_release1.rst). The flat SDCs are written with the input drivers, so
+their core_clk reference register at SS differs from the views' `.ref` files. CI
+takes about 42 minutes on a clean clone, above its aim of 30, because the sign-off
+command's constraint audit of the routed layout alone takes about 35.
 
 ## Documents
 
@@ -70,6 +81,7 @@ alone takes about 35.
 - doc/datapath.rst, doc/lane.rst, doc/control.rst: unit notes
 - doc/design_review.rst: review findings and the tests that cover them
 - doc/integration.rst: what the modem top needs
+- doc/release.rst: release 1.0, its views, targets and open items
 - runs/: run records and the table of runs
 - tools/README.rst: the tools, their versions and which runs each step
 
@@ -98,8 +110,8 @@ minutes, and the fresh build's final DEF was byte for byte the one signed off in
 full4.
 
 `make signoff` builds the final layout and the hand-off views, runs the whole
-sign-off (55 minutes with `SIGNOFF_ARGS=-j10` in run full6) and then `make
-project-checks` (about 30 minutes), the project's own target scripts on the
+sign-off (56 minutes with `SIGNOFF_ARGS="--release -j 10"` in run release1) and then `make
+project-checks` (27 minutes in run release1), the project's own target scripts on the
 same layout: floorplan and scan chains, core_clk insertion delay, SLVT share, static IR
 drop with the bumps, the four-state reset check, the scan shift simulation,
 equivalence and the hand-off views, each with a target that shows it failing on a bad
