@@ -14,9 +14,10 @@ every mode at the slow, typical and fast corners, with a worst setup slack
 of +17.4 ps and a worst hold slack of +8.7 ps. Release 1.0 (doc/release.rst)
 is this layout: the release run release1 rebuilt it from a fresh clone with
 the same final DEF byte for byte, ended SIGNOFF PASS with the release bars and
-the same figures, and its ``make project-checks`` gave the same insertion
-delays, input hold, IR drop and chain figures as these notes
-(runs/signoff_release1.rst).
+the same figures, and its ``make project-checks`` gave the same core_clk
+insertion delays, input hold, IR drop and chain figures as these notes
+(runs/signoff_release1.rst). The ahb_clk and tck insertion figures come from
+``make clock-insertion`` on flow12 and were not run again in release1.
 
 Hand-off views
 --------------
