@@ -17,7 +17,10 @@ The fresh build's final DEF had MD5 7b603c995736f42028841ef1c83e7b40, the same
 bytes as layout flow12, on which the whole run full6 had passed; every figure of
 the sign-off report equals full6's, and the ``record`` check compared them with
 runs/signoff.csv (written by full6) and passed. The release does not write that
-file; it holds the release layout's figures already.
+file: ``signoff run signoff/timpani_pmi.toml --release --record`` on the release
+clone stopped at once with "SIGNOFF ERROR: CI and releases compare figures with
+the record; write it in a run of your own". runs/signoff.csv is therefore left as
+full6 wrote it, on the same layout with the same figures.
 
 Verdict::
 
