@@ -98,6 +98,16 @@ checks-bad: $(FINAL_NETLIST) $(FINAL_SPEF) $(FLOW_BUILD)/3_place.def
 	grep 'MISS: scan chains of .* more than 2% apart' $(CHECK_BAD_DIR)/floorplan.log
 	echo "insertion, SLVT share and floorplan checks fail as they must on bad inputs"
 
+# The hold split's summary fails on an end whose slack is not data less hold, skew and one
+# uncertainty, and on an end with a field missing (tests/cases/hold_split). It needs no layout.
+.PHONY: hold-split-bad
+hold-split-bad:
+	! python3 scripts/func_hold_split.py tests/cases/hold_split/residual_off.tsv > build/hold_split_bad.txt 2>&1
+	grep -q 'the slack is not data less hold, skew and one uncertainty: 6.00 to 8.00 ps left over' build/hold_split_bad.txt
+	! python3 scripts/func_hold_split.py tests/cases/hold_split/field_missing.tsv > build/hold_split_bad.txt 2>&1
+	grep -q 'lacks library_hold_ps' build/hold_split_bad.txt
+	echo "func_hold_split.py fails as it must on both bad inputs"
+
 # CELL COUNTS BY UNIT, AT LANES=4 AND LANES=2
 .PHONY: synth-count
 synth-count: flow-synth-count
@@ -197,7 +207,7 @@ ci: views
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test function-signoff xcheck xcheck-bad
+	$(MAKE) --no-print-directory -j1 model-test function-signoff xcheck xcheck-bad hold-split-bad
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 final

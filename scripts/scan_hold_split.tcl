@@ -61,6 +61,33 @@ foreach inst [$block getInsts] {
 }
 puts [format "Split: %d hold buffers, %d of them on scan links" $hold_total $scan_link_buffers]
 
+# Every pin that a chain of hold buffers feeds, with the buffers on the way to it, from the
+# head of each chain (a hold buffer whose input no hold buffer drives) forward.
+set fed_by {}
+proc follow_hold {inst chain} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[is_hold_buffer $sink]} {
+      follow_hold $sink [concat $chain [list [$sink getName]]]
+    } else {
+      dict set ::fed_by "[$sink getName]/[[$iterm getMTerm] getName]" $chain
+    }
+  }
+}
+foreach name $hold_names {
+  set inst [$block findInst $name]
+  if {![is_hold_buffer [driver_inst [[$inst findITerm A] getNet]]]} {
+    follow_hold $inst [list $name]
+  }
+}
+
 if {$::env(SPLIT_REMOVE_HOLD) && $hold_total > 0} {
   remove_buffers {*}$hold_names
   puts "Split: hold buffers removed for the analysis"
@@ -170,4 +197,102 @@ if {$mode eq "shift"} {
       [dict get $link_buffers [$capture getName]] [format %.2f $length]] "\t"]
   }
   close $links
+}
+
+# FUNCTIONAL ENDS
+# In func, one line for each end under the margin that is not a scan input: the kinds of the
+# two ends, their clock leaves and branches, and the same terms as for a link.
+proc clock_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "CLOCK" || [regexp -nocase {^(clk|rclk|wclk|clock)$} [$mterm getName]]} {
+      if {[$iterm getNet] ne "NULL"} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+proc end_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(fakeram|fakeregfile)} $master]} { return macro }
+  if {[string match DLL* $master] || [string match DHL* $master]} { return latch }
+  if {[string match ICG* $master]} { return gate }
+  return flop
+}
+
+if {$mode eq "func"} {
+  set stream [open $out_dir/ends_func.tsv w]
+  puts $stream "endpoint\tend_pin\tend_kind\tstartpoint\tstart_kind\tlaunch_leaf\tcapture_leaf\tlaunch_branch\tcapture_branch\tlaunch_clock_ps\tcapture_clock_ps\tcrpr_ps\tlibrary_hold_ps\tdata_ps\tslack_ps\tlength_um\thold_buffers"
+  set written 0
+  foreach end [find_timing_paths -path_delay min -slack_max $::env(SPLIT_MARGIN_PS) -group_path_count 100000 -endpoint_path_count 1] {
+    set end_db [sta::sta_to_db_pin [$end pin]]
+    if {$end_db eq "NULL"} {
+      set capture_name [get_full_name [$end pin]]
+      set capture_kind port
+      set end_pin -
+      set capture_leaf -
+      set capture_branch -
+    } else {
+      set capture [$end_db getInst]
+      set capture_name [$capture getName]
+      set capture_kind [end_kind $capture]
+      set end_pin [[$end_db getMTerm] getName]
+      if {$end_pin eq "SI"} {
+        continue
+      }
+      set clock_pin [clock_iterm $capture]
+      if {$clock_pin eq ""} {
+        error "no clock pin at $capture_name"
+      }
+      set capture_leaf [[$clock_pin getNet] getName]
+      set capture_branch [clock_branch [$clock_pin getNet]]
+    }
+    set start_pin [[[$end path] start_path] pin]
+    if {[catch {set start_db [sta::sta_to_db_pin $start_pin]}]} {
+      set start_db NULL
+    }
+    set length 0.0
+    if {$start_db eq "NULL"} {
+      set start_name [get_full_name $start_pin]
+      set start_kind port
+      set launch_leaf -
+      set launch_branch "port:$start_name"
+      set launch_clock 0.0
+    } else {
+      # The path starts at the register's output; its clock comes from the clock pin.
+      set start [$start_db getInst]
+      set start_name [$start getName]
+      set start_kind [end_kind $start]
+      set launch_pin [clock_iterm $start]
+      if {$launch_pin eq ""} {
+        error "no clock pin at $start_name"
+      }
+      set launch_leaf [[$launch_pin getNet] getName]
+      set launch_branch [clock_branch [$launch_pin getNet]]
+      set launch_clock [get_property [get_pins $start_name/[[$launch_pin getMTerm] getName]] arrival_min_rise]
+      if {$end_db ne "NULL"} {
+        lassign [$start getLocation] x0 y0
+        lassign [$capture getLocation] x1 y1
+        set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / [$block getDbUnitsPerMicron]}]
+      }
+    }
+    set arrival [expr {[$end data_arrival_time] * 1e12}]
+    puts $stream [join [list $capture_name $end_pin $capture_kind $start_name $start_kind $launch_leaf $capture_leaf \
+      $launch_branch $capture_branch [format %.2f $launch_clock] [format %.2f [expr {[$end target_clk_arrival] * 1e12}]] \
+      [format %.2f [expr {[$end check_crpr] * 1e12}]] [format %.2f [expr {[$end margin] * 1e12}]] \
+      [format %.2f [expr {$arrival - $launch_clock}]] [format %.2f [expr {[$end slack] * 1e12}]] [format %.2f $length] \
+      [expr {[dict exists $fed_by $capture_name/$end_pin] ? [join [dict get $fed_by $capture_name/$end_pin] ,] : "-"}]] "\t"]
+    incr written
+  }
+  close $stream
+  puts [format "Split: %d functional ends under %s ps written" $written $::env(SPLIT_MARGIN_PS)]
+  # Every pin that hold buffers feed, so that the share of the ends above can be counted.
+  set fed_stream [open $out_dir/hold_fed.tsv w]
+  puts $fed_stream "pin\thold_buffers"
+  dict for {pin chain} $fed_by {
+    puts $fed_stream "$pin\t[join $chain ,]"
+  }
+  close $fed_stream
 }
