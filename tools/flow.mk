@@ -173,11 +173,11 @@ flow-early: $(FLOW_BUILD)/3_place.def views
 
 # SCAN LINK HOLD SPLIT
 # The scan links of the clock tree and global route databases, sorted by what sets their hold
-# slack at the fast corner in shift, with the flow's hold buffers taken out again. Wires are
-# estimated from placement in both.
+# slack at the fast corner in shift, and the functional ends under the margin in func, with the
+# flow's hold buffers taken out again. Wires are estimated from placement in both.
 SPLIT_DIR = $(FLOW_BUILD)/hold_split
 SPLIT_STAGES = 4_cts 5_1_grt
-# links with a hold slack under this margin (ps) are written
+# links and ends with a hold slack under this margin (ps) are written
 SPLIT_MARGIN_PS ?= 10
 .PHONY: scan-hold-split
 scan-hold-split:
@@ -189,5 +189,11 @@ scan-hold-split:
 	      > $(SPLIT_DIR)/$$stage/split_$$mode.log 2>&1 || { tail -5 $(SPLIT_DIR)/$$stage/split_$$mode.log; exit 1; }; \
 	    grep '^Split' $(SPLIT_DIR)/$$stage/split_$$mode.log; \
 	  done; \
-	  python3 $(PROJECT_DIR)/scripts/scan_hold_split.py $(SPLIT_DIR)/$$stage/links.tsv | tee $(SPLIT_DIR)/$$stage/split.txt; \
+	  python3 $(PROJECT_DIR)/scripts/scan_hold_split.py --margin $(SPLIT_MARGIN_PS) $(SPLIT_DIR)/$$stage/links.tsv \
+	    > $(SPLIT_DIR)/$$stage/split.txt || exit 1; \
+	  cat $(SPLIT_DIR)/$$stage/split.txt; \
+	  python3 $(PROJECT_DIR)/scripts/func_hold_split.py --margin $(SPLIT_MARGIN_PS) --fed $(SPLIT_DIR)/$$stage/hold_fed.tsv \
+	      $(SPLIT_DIR)/$$stage/ends_func.tsv \
+	    > $(SPLIT_DIR)/$$stage/func_split.txt || exit 1; \
+	  cat $(SPLIT_DIR)/$$stage/func_split.txt; \
 	done
