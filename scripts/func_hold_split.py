@@ -126,6 +126,24 @@ def main():
               f"{statistics.mean(row['skew_ps'] for row in group):.1f} ps, "
               f"{statistics.mean(row['slack_ps'] for row in group):.1f} ps")
 
+    # By the unit of the capturing flop, and the kinds of gate at both ends (the generate block
+    # that holds each gate), for the flop to flop ends.
+    def gate_block(branch):
+        parts = branch.split(".")
+        return parts[1].split("\\")[0] if len(parts) > 2 else branch
+    units = {}
+    for row in rows:
+        if end_class(row) in ("same_branch", "other_branch"):
+            key = (row["endpoint"].split(".")[0], gate_block(row["launch_branch"]), gate_block(row["capture_branch"]))
+            units.setdefault(key, []).append(row)
+    print("\nflop to flop by unit and gate blocks (launch -> capture): ends, buffers, mean launch and "
+          "capture clock, mean effective skew")
+    for (unit, launch, capture), group in sorted(units.items(), key=lambda item: -len(item[1]))[:args.pairs]:
+        print(f"  {unit}: {launch} -> {capture}: {len(group)}, {len(set().union(*(row['buffers'] for row in group)))}, "
+              f"{statistics.mean(row['launch_clock_ps'] for row in group):.1f} and "
+              f"{statistics.mean(row['capture_clock_ps'] for row in group):.1f} ps, "
+              f"{statistics.mean(row['skew_ps'] for row in group):.1f} ps")
+
     # The pairs of clock branches that most of the skew-caused ends cross.
     pairs = {}
     for row in rows:
