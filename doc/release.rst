@@ -95,8 +95,11 @@ known and none is a failing check:
   balance to the figures of doc/integration.rst.
 - Six mutants survive; doc/test.rst gives for each the reason that no port
   input shows it.
-- About 7,800 hold buffers remain on functional paths and were not split by
-  cause (runs/pd_6_scan_hold.rst).
+- About 7,800 hold buffers remain on functional paths. They were not split by
+  cause at the release. The split made after it on the release run's
+  databases (runs/pd_7_func_hold.rst) puts 5,062 of them on the Gram
+  register's shadow-to-broadcast copies, across clock gates whose sub-trees
+  differ by 14.5 ps of effective skew at FF.
 - The bist view at SS gives core_clk a minimum_period of 681.2 ps, 1.2 ps
   over the 680 ps clock, although sign-off met setup in bist at SS with
   17.4 ps to spare. ``make handoff-trace``, added after the release in commit

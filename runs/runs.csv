@@ -20,3 +20,4 @@ flow12-cts,1efe0c7,cts,12.9,0.0,10.0,,,58118,120460,chains ordered by clock leaf
 flow12,1efe0c7,eco,17.4,0.0,8.7,34,0,58118,120460,global route 8055 hold buffers (21226) and 1.430 m of wire; ECO port rounds buffered 32 inputs (36 buffers); 139224 cells (151740); sign-off slack and electrical pass (quick12)
 signoff-full6,5e3f480,signoff,17.4,0.0,8.7,,0,58118,120460,fifth whole run on flow12: SIGNOFF PASS 29 pass incl. rebuilt and outline goals; power 148.7 mW; IR 1.71% VDD 1.43% VSS; written to runs/signoff.csv
 release1,8b74a21,signoff,17.4,0.0,8.7,,0,58118,120460,release run on a fresh clone with an empty build folder: SIGNOFF PASS 30 pass with --release; final DEF identical to flow12; project-checks pass; 92 min
+split12-func,release1 databases (flow12),cts and grt analysis,,,,,,58118,120460,functional hold split at FF in func with hold buffers taken out: 3011 flop ends across two clock gates (5285 buffers) of which 2885 shadow to broadcast copies in u_gram_reg (5062 buffers, effective skew 14.5 ps); 467 macro inputs; 182 port inputs
