@@ -102,8 +102,8 @@ The test command, which CI runs through .ci/run, is:
     make ci
 
 It runs two halves side by side. One runs the model's tests, `signoff run --only
-lock,design,bench,coverage,mutants`, and the four-state reset check with its failing
-twin. The other runs the flow at full size to the final routed layout with its ECO and
+lock,design,bench,coverage,mutants`, the four-state reset check with its failing
+twin, and the hold split summary on its two bad inputs. The other runs the flow at full size to the final routed layout with its ECO and
 GDS, and then the early sign-off check, the floorplan and scan check, the layout
 sign-off subsets (routing, and constraints, placement, macros, grid and slack),
 equivalence of the final netlist, and the scan shift simulation with its failing twin.
