@@ -197,3 +197,16 @@ scan-hold-split:
 	    > $(SPLIT_DIR)/$$stage/func_split.txt || exit 1; \
 	  cat $(SPLIT_DIR)/$$stage/func_split.txt; \
 	done
+
+# CLOCK ARRIVALS OF REGISTER GROUPS
+# The early clock arrival at FF of the Gram register's shadow and broadcast flops on the tree
+# database, for the functional hold split (scripts/clock_group_arrivals.tcl).
+ARRIVAL_STAGE ?= 4_cts
+ARRIVAL_GROUPS ?= shadow u_gram_reg.gen_shadow*term_inverted*/CLK broadcast u_gram_reg.gen_broadcast*group_terms*/CLK
+.PHONY: clock-group-arrivals
+clock-group-arrivals:
+	mkdir -p $(SPLIT_DIR)
+	ARRIVAL_DB=$(FLOW_RESULTS)/$(ARRIVAL_STAGE).odb ARRIVAL_SDC=$(PROJECT_DIR)/sdc/func.sdc ARRIVAL_GROUPS="$(ARRIVAL_GROUPS)" \
+	  laypnr -exit -threads $(NUM_CORES) $(PROJECT_DIR)/scripts/clock_group_arrivals.tcl \
+	  > $(SPLIT_DIR)/arrivals_$(ARRIVAL_STAGE).log 2>&1 || { tail -5 $(SPLIT_DIR)/arrivals_$(ARRIVAL_STAGE).log; exit 1; }
+	grep '^Arrival' $(SPLIT_DIR)/arrivals_$(ARRIVAL_STAGE).log
