@@ -98,8 +98,9 @@ known and none is a failing check:
 - About 7,800 hold buffers remain on functional paths. They were not split by
   cause at the release. The split made after it on the release run's
   databases (runs/pd_7_func_hold.rst) puts 5,062 of them on the Gram
-  register's shadow-to-broadcast copies, across clock gates whose sub-trees
-  differ by 14.5 ps of effective skew at FF.
+  register's shadow-to-broadcast copies, which cross between two clock gates
+  with 14.5 ps of effective skew at FF, most of it clock derate below the
+  clock path that the two flops share.
 - The bist view at SS gives core_clk a minimum_period of 681.2 ps, 1.2 ps
   over the 680 ps clock, although sign-off met setup in bist at SS with
   17.4 ps to spare. ``make handoff-trace``, added after the release in commit

@@ -52,7 +52,8 @@ Where the skew comes from
 -------------------------
 
 All but one of the 3,011 flop-to-flop ends cross from one gated branch to
-another. By unit and clock-gate block of the two flops:
+another. By unit and clock-gate block of the two flops (early launch and late
+capture clock arrivals at FF, as the check takes them):
 
 ==========================================  =====  =====  ======  =======  =====
 launch gate -> capture gate                 ends   bufs   launch  capture  eskew
@@ -63,37 +64,56 @@ u_gram_reg: u_clock_gate -> gen_shadow      36     26     180.0   210.4    22.6
 u_projection: u_clock_gate -> u_clock_gate  12     12     181.5   216.7    17.1
 ==========================================  =====  =====  ======  =======  =====
 
-The cause of most of them is one structure. In u_gram_reg each of the 192
-shadow terms (22 flops) has its own clock gate, and each of the 24 broadcast
-groups (176 flops) has one. The broadcast flops load straight from the shadow
-flops' inverting outputs with no logic between them (doc/datapath.rst), so the
-data delay is only clock-to-output and about 1.5 um of wire (31.8 ps). The
-broadcast gates' larger sub-trees take their flops' clock 26.8 ps later on
-average than the shadow flops' at FF. After 12.3 ps of pessimism taken back,
-14.5 ps of skew remains. The copies then miss the 10 ps margin by 5.7 ps on
-average, and the flow pads 2,885 of the 4,224 copies with 5,062 buffers: 66%
-of the functional hold buffers and 63% of all of them.
+Most of them come from one structure. In u_gram_reg each of the 192 shadow
+terms (22 flops) has its own clock gate, and each of the 24 broadcast groups
+(176 flops) has one. The broadcast flops load straight from the shadow flops'
+inverting outputs with no logic between them (doc/datapath.rst). The data delay is therefore only clock-to-output and about 1.5 um
+of wire, 31.8 ps on average.
 
-The macro inputs are the second group. 368 of 467 would meet the margin
-without skew (the macros sit on the free tree, later than the lanes' gated
-flops that feed them). The other 99 fail on the macro model's 50 ps hold
-alone, which the typical-only model gives at every corner. The inputs
+The gated sub-trees themselves are balanced. ``make clock-group-arrivals``
+(scripts/clock_group_arrivals.tcl) reads the tree database at FF with the same
+constraints. The mean early clock arrival is 178.2 ps over all 4,224 shadow
+flops (171.0 to 186.1) and 176.3 ps over all 4,224 broadcast flops (168.9 to
+183.8). The script fails when a group matches no pin, as it did for a pattern
+that names none. The skew of the failing copies has two parts. The constraints
+derate every cell and net by 0.95 early and 1.05 late (sdc/clocks.tcl), so the
+26.8 ps between early launch and late capture splits into about 7.7 ps of raw
+skew and 19.1 ps of derate. The raw arrivals, 187.2 and 194.9 ps, are the
+arrivals divided by 0.95 and 1.05, which holds where the whole clock path is
+derated alike. The copies that fail are those whose capture leaf happens to be
+later than the launch leaf. The pessimism taken back (CRPR, 12.3 ps) covers
+only the clock path that the two flops share, which ends above the two gates.
+That leaves 6.8 ps of derate on the parts below it. Effective skew is 14.5 ps,
+and the copies miss the 10 ps margin by 5.7 ps on average. The flow pads 2,885
+of the 4,224 copies with 5,062 buffers, 66% of the functional hold buffers and
+63% of all of them.
+
+So a latency goal per gate, which would move the shadow gates' means, is not
+the cure. A trial of one showed as much: it added no buffer, and it was not
+kept.
+
+The macro inputs are the second group. 368 of 467 would meet the margin at
+zero effective skew: the macros' clock buffers sit on the free tree, and the
+lanes' gated flops feed them. The other 99 fail on the macro model's 50 ps
+hold alone, which the typical-only model gives at every corner. The inputs
 from ports carry the port budgets' input delays.
 
-What would fix it at the cause (not tried)
-------------------------------------------
+What would cut them at the cause (not tried)
+--------------------------------------------
 
-The layout is released and was not changed. From the split, each of these
-would cut the functional buffers at the cause. Each would need a new layout
-and whole run:
+The layout is released and was not changed. From the split, these would each
+attack the cause, and each would need a new layout and a whole run:
 
-- Give the tree builder a latency goal per clock gate, so that the 192 shadow
-  gates' sub-trees reach their flops as late as the 24 broadcast gates' do,
-  for example by inserting delay at the shadow gates' outputs rather than at
-  the 4,224 data pins. About 26 ps at FF on 192 gate outputs would stand in
-  for 5,062 data-pin buffers.
-- Place each broadcast group's gate and the shadow gates that feed it
-  together, so that the tree builder clusters them under one branch.
-- The RTL choice of one gate per shadow term (doc/datapath.rst) and the
-  macros' 50 ps hold come from the RTL and the macro model, and are not
-  layout causes.
+- Drive each broadcast group's gate and the shadow gates that feed it from one
+  clock buffer, so that the shared clock path reaches down to the gates. CRPR
+  would then take back most of the derate on the copies' clock paths.
+- Order each shadow gate's leaves against its broadcast group's, so that a
+  copy's capture leaf is not later than its launch leaf, as the scan chains
+  are now ordered by leaf (runs/pd_6_scan_hold.rst).
+- The flow bars every ``*xp*`` cell of the kit (``FLOW_DONT_USE``), which also
+  bars the kit's four hold delay cells (HB1xp67 to HB4xp67). Allowing them
+  for hold repair alone could fix a copy with one cell where it now takes
+  1.75 buffers on average. Why all ``*xp*`` cells are barred was not
+  rechecked.
+- The RTL choice of one gate per shadow term and the macros' 50 ps hold come
+  from the RTL and the macro model, not from the layout.

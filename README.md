@@ -64,9 +64,10 @@ Open, none of it a failing check: the macros have typical timing only, so paths
 through them are estimates at SS and FF. Six mutants survive, each with the reason
 in doc/test.rst that no input at the ports shows it. About 7,800 hold buffers remain
 on functional paths. Split after the release (runs/pd_7_func_hold.rst), 5,062 of them
-pad the 2,885 shadow-to-broadcast copies of the Gram register, whose capture gates'
-sub-trees clock 14.5 ps later (effective skew at FF). A per-gate latency goal in the
-tree would fix them at the cause, but it was not tried, since the layout is released. The bist view at SS gives core_clk
+pad the 2,885 shadow-to-broadcast copies of the Gram register. These copies have no
+logic and cross between two clock gates, where the clock derate below the shared clock
+path and the local skew come to 14.5 ps of effective skew at FF. The fixes named there
+were not tried, since the layout is released. The bist view at SS gives core_clk
 a minimum_period of 681.2 ps, over the 680 ps clock, though sign-off met setup there;
 `make handoff-trace` traced it to the read clock mux's gating check, which meets
 setup by 13.7 ps and which the view writer counts into the period (666.8 ps without
