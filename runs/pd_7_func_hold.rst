@@ -67,8 +67,9 @@ u_projection: u_clock_gate -> u_clock_gate  12     12     181.5   216.7    17.1
 Most of them come from one structure. In u_gram_reg each of the 192 shadow
 terms (22 flops) has its own clock gate, and each of the 24 broadcast groups
 (176 flops) has one. The broadcast flops load straight from the shadow flops'
-inverting outputs with no logic between them (doc/datapath.rst). The data delay is therefore only clock-to-output and about 1.5 um
-of wire, 31.8 ps on average.
+inverting outputs with no logic between them (doc/datapath.rst). The data
+delay is therefore only clock-to-output and about 1.5 um of wire, 31.8 ps on
+average.
 
 The gated sub-trees themselves are balanced. ``make clock-group-arrivals``
 (scripts/clock_group_arrivals.tcl) reads the tree database at FF with the same
