@@ -112,7 +112,7 @@ known and none is a failing check:
 - The flat SDCs are written with the input drivers, so their core_clk
   reference register at the slow corner differs from the one that the
   ``.ref`` files name for the views.
-- CI takes about 53 minutes on a clean clone against an aim of 30, because
+- CI takes 53 to 62 minutes on a clean clone against an aim of 30, because
   the sign-off command's constraint audit of the routed layout alone takes
-  about 45 (``make ci`` on a fresh clone of commit 4920470, after the
-  release).
+  about 45 (``make ci`` on fresh clones of commits 4920470 and b6306c9,
+  after the release).

@@ -73,7 +73,7 @@ a minimum_period of 681.2 ps, over the 680 ps clock, though sign-off met setup t
 setup by 13.7 ps and which the view writer counts into the period (666.8 ps without
 it; runs/signoff_release1.rst). The flat SDCs are written with the input drivers, so
 their core_clk reference register at SS differs from the views' `.ref` files. CI
-takes about 53 minutes on a clean clone, above its aim of 30, because the sign-off
+takes 53 to 62 minutes on a clean clone, above its aim of 30, because the sign-off
 command's constraint audit of the routed layout alone takes about 45.
 
 ## Documents
@@ -108,11 +108,13 @@ twin, and the hold split summary on its two bad inputs. The other runs the flow 
 GDS, and then the early sign-off check, the floorplan and scan check, the layout
 sign-off subsets (routing, and constraints, placement, macros, grid and slack),
 equivalence of the final netlist, and the scan shift simulation with its failing twin.
-A subset fails on anything that signoff/pending does not list. `make ci` passed on a
-fresh clone of commit 4920470 with an empty build folder and an empty HOME in 52.6
-minutes, 45 of them in the sign-off command's constraint audit of the routed layout
-(its constraints subset took 2,690 s), and the fresh build's final DEF was byte for
-byte that of layout flow12, signed off in runs full6 and release1.
+A subset fails on anything that signoff/pending does not list. `make ci` passed on
+fresh clones with an empty build folder and an empty HOME: in 52.6 minutes at commit
+4920470, and in 62 minutes at commit b6306c9, which added the hold split's bad inputs
+to the function half. Most of that time is the sign-off command's constraint audit of
+the routed layout (its constraints subset took 2,690 s at 4920470). Both fresh
+builds' final DEFs were byte for byte that of layout flow12, signed off in runs full6
+and release1.
 
 `make signoff` builds the final layout and the hand-off views, runs the whole
 sign-off (56 minutes with `SIGNOFF_ARGS="--release -j 10"` in run release1) and then `make
