@@ -114,5 +114,5 @@ known and none is a failing check:
   ``.ref`` files name for the views.
 - CI takes 53 to 62 minutes on a clean clone against an aim of 30, because
   the sign-off command's constraint audit of the routed layout alone takes
-  about 45 (``make ci`` on fresh clones of commits 4920470 and b6306c9,
+  45 to 52 (``make ci`` on fresh clones of commits 4920470 and b6306c9,
   after the release).

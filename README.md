@@ -74,7 +74,7 @@ setup by 13.7 ps and which the view writer counts into the period (666.8 ps with
 it; runs/signoff_release1.rst). The flat SDCs are written with the input drivers, so
 their core_clk reference register at SS differs from the views' `.ref` files. CI
 takes 53 to 62 minutes on a clean clone, above its aim of 30, because the sign-off
-command's constraint audit of the routed layout alone takes about 45.
+command's constraint audit of the routed layout alone takes 45 to 52.
 
 ## Documents
 
@@ -110,9 +110,9 @@ sign-off subsets (routing, and constraints, placement, macros, grid and slack),
 equivalence of the final netlist, and the scan shift simulation with its failing twin.
 A subset fails on anything that signoff/pending does not list. `make ci` passed on
 fresh clones with an empty build folder and an empty HOME: in 52.6 minutes at commit
-4920470, and in 62 minutes at commit b6306c9, which added the hold split's bad inputs
-to the function half. Most of that time is the sign-off command's constraint audit of
-the routed layout (its constraints subset took 2,690 s at 4920470). Both fresh
+4920470 and in 62 minutes at commit b6306c9. Most of that time is the sign-off
+command's constraint audit of the routed layout, whose subset took 2,690 s and 3,104 s
+in the two runs. Both fresh
 builds' final DEFs were byte for byte that of layout flow12, signed off in runs full6
 and release1.
 
