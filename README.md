@@ -112,9 +112,8 @@ A subset fails on anything that signoff/pending does not list. `make ci` passed 
 fresh clones with an empty build folder and an empty HOME: in 52.6 minutes at commit
 4920470 and in 62 minutes at commit b6306c9. Most of that time is the sign-off
 command's constraint audit of the routed layout, whose subset took 2,690 s and 3,104 s
-in the two runs. Both fresh
-builds' final DEFs were byte for byte that of layout flow12, signed off in runs full6
-and release1.
+in the two runs. Both fresh builds' final DEFs were byte for byte that of layout
+flow12, signed off in runs full6 and release1.
 
 `make signoff` builds the final layout and the hand-off views, runs the whole
 sign-off (56 minutes with `SIGNOFF_ARGS="--release -j 10"` in run release1) and then `make
