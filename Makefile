@@ -82,7 +82,8 @@ check-vt-share: $(FINAL_NETLIST)
 
 # Each target script must fail on a bad input: an insertion limit below the tree's delay,
 # an SLVT limit below the netlist's share, and a chain file with 100 flops taken from
-# chain 3, which puts the chains more than 2% apart.
+# chain 3, which puts the chains more than 2% apart, and a placed DEF whose die is 1.08 um
+# wider than the fixed outline.
 CHECK_BAD_DIR = $(CHECK_DIR)/bad
 .PHONY: checks-bad
 checks-bad: $(FINAL_NETLIST) $(FINAL_SPEF) $(FLOW_BUILD)/3_place.def
@@ -96,6 +97,10 @@ checks-bad: $(FINAL_NETLIST) $(FINAL_SPEF) $(FLOW_BUILD)/3_place.def
 	! DEF_FILE=$(FLOW_BUILD)/3_place.def CHAINS_FILE=$(CHECK_BAD_DIR)/short_chain.tsv \
 	  openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_BAD_DIR)/floorplan.log 2>&1
 	grep 'MISS: scan chains of .* more than 2% apart' $(CHECK_BAD_DIR)/floorplan.log
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 300672 201150 ) ;/' $(FLOW_BUILD)/3_place.def > $(CHECK_BAD_DIR)/wide_die.def
+	! DEF_FILE=$(CHECK_BAD_DIR)/wide_die.def CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.tsv \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_BAD_DIR)/floorplan_wide.log 2>&1
+	grep 'MISS: die 300.672 x 201.150 um, wanted the fixed 299.592 x 201.150 um' $(CHECK_BAD_DIR)/floorplan_wide.log
 	echo "insertion, SLVT share and floorplan checks fail as they must on bad inputs"
 
 # The hold split's summary fails on an end whose slack is not data less hold, skew and one
@@ -107,6 +112,27 @@ hold-split-bad:
 	! python3 scripts/func_hold_split.py tests/cases/hold_split/field_missing.tsv > build/hold_split_bad.txt 2>&1
 	grep -q 'lacks library_hold_ps' build/hold_split_bad.txt
 	echo "func_hold_split.py fails as it must on both bad inputs"
+
+# WORKLOAD POWER BY KIND OF CELL
+# The power of a whole sign-off run split into clock gates, clock tree buffers, flops, hold
+# buffers, repair buffers and logic, checked against sign-off's own groups. POWER_RUN is the
+# run's output folder. power-split-bad feeds it a run whose groups don't add up and one with a
+# short line (tests/cases/power_split).
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_NAME ?= $(notdir $(POWER_RUN))
+.PHONY: power-split power-split-bad
+power-split:
+	mkdir -p $(CHECK_DIR)
+	status=0; python3 scripts/power_split.py $(POWER_RUN) --name $(POWER_NAME) --tsv $(CHECK_DIR)/power_split_$(POWER_NAME).tsv \
+	  > $(CHECK_DIR)/power_split_$(POWER_NAME).txt || status=1; cat $(CHECK_DIR)/power_split_$(POWER_NAME).txt; exit $$status
+
+power-split-bad:
+	mkdir -p build
+	! python3 scripts/power_split.py tests/cases/power_split/sequential_off > build/power_split_bad.txt 2>&1
+	grep -q 'FAIL: sequential: flops and latches: split 0.500 mW, sign-off 0.600 mW' build/power_split_bad.txt
+	! python3 scripts/power_split.py tests/cases/power_split/bad_line > build/power_split_bad.txt 2>&1
+	grep -q 'FAIL: line 4 of .* has 4 fields' build/power_split_bad.txt
+	echo "power_split.py fails as it must on both bad inputs"
 
 # CELL COUNTS BY UNIT, AT LANES=4 AND LANES=2
 .PHONY: synth-count
@@ -207,7 +233,7 @@ ci: views
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test function-signoff xcheck xcheck-bad hold-split-bad
+	$(MAKE) --no-print-directory -j1 model-test function-signoff xcheck xcheck-bad hold-split-bad power-split-bad
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 final

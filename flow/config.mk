@@ -22,7 +22,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# The outline comes from the netlist in the floorplan script (63% utilization, 1.5:1).
+# The floorplan script sets the outline to fixed figures (release 1.0's die and core).
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -1,6 +1,5 @@
 # FLOORPLAN TARGETS
-set ::floorplan_utilization 0.63         ;# placed standard cells and macros over the core
-set ::floorplan_aspect 1.5               ;# width over height
+set ::floorplan_utilization 0.63         ;# 1.0's sizing rule, now only printed beside the fixed outline
 set ::floorplan_margin 2.16              ;# die edge to core, for pins and the ring of taps
 set ::bank_band_share 0.8                ;# banks fill the western four fifths
 set ::bank_channel_min 6.0               ;# shared pin channel between two banks
@@ -67,18 +66,22 @@ proc outline_area {} {
   return [list $cell_area $macro_area]
 }
 
+# The outline is fixed at release 1.0's: the modem top has placed the block, its pins and
+# its bumps there, so a change of the netlist moves the utilization, never the outline.
+# The share that the netlist would ask for at the old sizing rule is printed beside it.
+set ::core_width_um 295.272              ;# 5468 sites of 0.054 um
+set ::core_height_um 196.830             ;# 729 rows of 0.27 um
+
 proc set_outline {} {
   lassign [outline_area] cell_area macro_area
-  set core_area [expr {($cell_area + $macro_area) / $::floorplan_utilization}]
-  set row_height 0.27
-  set site_width 0.054
-  set core_height [snap [expr {sqrt($core_area / $::floorplan_aspect)}] $row_height]
-  set core_width [snap [expr {$core_height * $::floorplan_aspect}] $site_width]
+  set core_width $::core_width_um
+  set core_height $::core_height_um
   set margin $::floorplan_margin
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]
-  puts [format "Outline: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+  set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  puts [format "Outline: cells %.0f um2 with scan, macros %.0f um2, core %.3f x %.3f um (fixed), die %.3f x %.3f um, utilization %.3f (sizing rule %.2f)" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height $utilization $::floorplan_utilization]
   set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
   set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 }

@@ -11,6 +11,9 @@ set channel_min 5.0
 set bank_share_max 0.85
 set chain_count 16
 set chain_balance 0.02
+# The outline is release 1.0's, fixed: die from the origin, core inside a 2.16 um margin.
+set die_um {299.592 201.150}
+set core_um {2.160 2.160 297.432 198.990}
 
 set misses 0
 proc miss {text} {
@@ -62,6 +65,25 @@ if {abs($aspect - 1.5) > 0.02} {
   miss [format "core aspect %.3f, target 1.5" $aspect]
 } else {
   pass [format "core aspect %.3f" $aspect]
+}
+
+# OUTLINE
+set die_found [list [format %.3f [um [$die dx]]] [format %.3f [um [$die dy]]]]
+set core_found {}
+foreach value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+  lappend core_found [format %.3f [um $value]]
+}
+set die_wanted {}
+foreach value $die_um { lappend die_wanted [format %.3f $value] }
+set core_wanted {}
+foreach value $core_um { lappend core_wanted [format %.3f $value] }
+if {$die_found ne $die_wanted || [$die xMin] != 0 || [$die yMin] != 0} {
+  miss "die [join $die_found { x }] um, wanted the fixed [join $die_wanted { x }] um"
+} elseif {$core_found ne $core_wanted} {
+  miss "core ($core_found) um, wanted the fixed ($core_wanted) um"
+} else {
+  pass [format "fixed outline: die %s um (%.0f um2), core %s um" [join $die_found { x }] \
+    [expr {[lindex $die_found 0] * [lindex $die_found 1]}] [join [lrange $core_found 0 1] {, }]-[join [lrange $core_found 2 3] {, }]]
 }
 
 # KEEP-OUTS
