@@ -134,6 +134,19 @@ power-split-bad:
 	grep -q 'FAIL: line 4 of .* has 4 fields' build/power_split_bad.txt
 	echo "power_split.py fails as it must on both bad inputs"
 
+# The margin measurement fails on a slack file with a line of three fields and on files that
+# join too few ends (tests/cases/hold_margin). It needs no layout.
+.PHONY: hold-margin-bad
+hold-margin-bad:
+	mkdir -p build
+	! python3 scripts/hold_margin.py tests/cases/hold_margin/grt_bad_line.tsv tests/cases/hold_margin/routed.tsv \
+	  tests/cases/hold_margin/sta.tsv > build/hold_margin_bad.txt 2>&1
+	grep -q 'grt_bad_line.tsv line 2: 3 fields, wanted 2' build/hold_margin_bad.txt
+	! python3 scripts/hold_margin.py tests/cases/hold_margin/grt_few.tsv tests/cases/hold_margin/routed.tsv \
+	  tests/cases/hold_margin/sta.tsv > build/hold_margin_bad.txt 2>&1
+	grep -q 'only 2 ends join across the three stages' build/hold_margin_bad.txt
+	echo "hold_margin.py fails as it must on both bad inputs"
+
 # CELL COUNTS BY UNIT, AT LANES=4 AND LANES=2
 .PHONY: synth-count
 synth-count: flow-synth-count
@@ -233,7 +246,7 @@ ci: views
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test function-signoff xcheck xcheck-bad hold-split-bad power-split-bad
+	$(MAKE) --no-print-directory -j1 model-test function-signoff xcheck xcheck-bad hold-split-bad power-split-bad hold-margin-bad
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 final
