@@ -56,7 +56,7 @@ $(FLOW_INPUTS)/place: $(PROJECT_DIR)/flow/scan.tcl
 	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@
 
-$(FLOW_INPUTS)/cts: $(wildcard $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/scan.tcl)
+$(FLOW_INPUTS)/cts: $(wildcard $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/scan.tcl $(PROJECT_DIR)/flow/hold_cells.tcl)
 	mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@
@@ -210,3 +210,28 @@ clock-group-arrivals:
 	  laypnr -exit -threads $(NUM_CORES) $(PROJECT_DIR)/scripts/clock_group_arrivals.tcl \
 	  > $(SPLIT_DIR)/arrivals_$(ARRIVAL_STAGE).log 2>&1 || { tail -5 $(SPLIT_DIR)/arrivals_$(ARRIVAL_STAGE).log; exit 1; }
 	grep '^Arrival' $(SPLIT_DIR)/arrivals_$(ARRIVAL_STAGE).log
+
+# HOLD REPAIR MARGIN
+# The hold slack of the same ends at FF in func at global route (routed globally again in the
+# session, as the flow's stage does), after detailed routing (the stage's SPEF) and in a
+# sign-off run (its sta.tsv), and the margin that covers the low tail of routed less
+# global-route slack plus the ECO's own (scripts/hold_margin.py). MARGIN_RESULTS holds the
+# layout's 5_1_grt.odb, 6_final.odb and 6_final.spef; MARGIN_SIGNOFF is the run's folder.
+MARGIN_DIR = $(FLOW_BUILD)/hold_margin
+MARGIN_RESULTS ?= $(FLOW_RESULTS)
+MARGIN_SIGNOFF ?= $(PROJECT_DIR)/build/signoff/full
+.PHONY: hold-margin
+hold-margin:
+	mkdir -p $(MARGIN_DIR)
+	DUMP_DB=$(MARGIN_RESULTS)/5_1_grt.odb DUMP_SDC=$(PROJECT_DIR)/sdc/func.sdc DUMP_WIRES=global DUMP_OUT=$(MARGIN_DIR)/grt.tsv \
+	  laypnr -exit -threads $(NUM_CORES) $(PROJECT_DIR)/scripts/hold_slack_dump.tcl > $(MARGIN_DIR)/grt.log 2>&1 \
+	  || { tail -5 $(MARGIN_DIR)/grt.log; exit 1; }
+	DUMP_DB=$(MARGIN_RESULTS)/6_final.odb DUMP_SDC=$(PROJECT_DIR)/sdc/func.sdc DUMP_WIRES=$(MARGIN_RESULTS)/6_final.spef \
+	  DUMP_OUT=$(MARGIN_DIR)/routed.tsv \
+	  laypnr -exit -threads $(NUM_CORES) $(PROJECT_DIR)/scripts/hold_slack_dump.tcl > $(MARGIN_DIR)/routed.log 2>&1 \
+	  || { tail -5 $(MARGIN_DIR)/routed.log; exit 1; }
+	grep -h '^Dump' $(MARGIN_DIR)/grt.log $(MARGIN_DIR)/routed.log
+	python3 $(PROJECT_DIR)/scripts/hold_margin.py $(MARGIN_DIR)/grt.tsv $(MARGIN_DIR)/routed.tsv \
+	  $(MARGIN_SIGNOFF)/timing/func/FF/sta.tsv --eco-margin $(ECO_HOLD_MARGIN) > $(MARGIN_DIR)/margin.txt \
+	  || { cat $(MARGIN_DIR)/margin.txt; exit 1; }
+	cat $(MARGIN_DIR)/margin.txt
