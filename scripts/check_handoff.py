@@ -234,6 +234,35 @@ def read_reference(path):
     return found
 
 
+# CONSTRAINTS
+
+PERIOD_TOLERANCE_PS = 0.01
+
+
+def sdc_periods(path):
+    """{clock port: period in the SDC's unit} from the create_clock lines of a flat SDC."""
+    found = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"create_clock -name (\S+) -period ([0-9.]+) \[get_ports \{(\S+)\}\]", line)
+        if match:
+            found[match.group(3)] = float(match.group(2))
+    return found
+
+
+def sdc_reference_pins(path):
+    """{clock: set of reference pins} of the port delays of a flat SDC."""
+    found = {}
+    for line in path.read_text().splitlines():
+        if "-reference_pin" not in line:
+            continue
+        clock = re.search(r"-clock \[get_clocks \{(\S+)\}\]", line)
+        pin = re.search(r"-reference_pin \[get_pins \{([^}]+)\}\]", line)
+        if not clock or not pin:
+            raise ValueError(f"{path.name}: a port delay with a reference pin can't be read: {line.strip()}")
+        found.setdefault(clock.group(1), set()).add(pin.group(1))
+    return found
+
+
 # VERILOG, LEF AND DEF
 
 def verilog_ports(path, top):
@@ -446,6 +475,53 @@ def main():
             fail(f"{lef.name} is {width:g} by {height:g} um, the DEF's die {die_width:g} by {die_height:g} um")
         else:
             print(f"abstract: {width:g} by {height:g} um, as the DEF's die; {len(lef_pins)} pins")
+
+    # Minimum period and the clock's period
+    # No view may ask for a longer period of a clock than its mode's constraints give it.
+    sdc_of = {mode: args.dir / f"{top}_{mode}.sdc" for mode in modes}
+    for (mode, name), values in sorted(measures.items()):
+        if not name.endswith(" minimum period") or sdc_of.get(mode) not in present:
+            continue
+        clock_pin = name[:-len(" minimum period")]
+        periods = sdc_periods(sdc_of[mode])
+        if clock_pin not in periods:
+            fail(f"{sdc_of[mode].name} creates no clock on {clock_pin}, which the {mode} views time")
+            continue
+        for corner, value in sorted(values.items()):
+            if value > periods[clock_pin] + PERIOD_TOLERANCE_PS:
+                fail(f"{mode} {corner} view's {clock_pin} minimum period ({value:.1f} ps) is above its "
+                     f"{periods[clock_pin]:.1f} ps clock period in {sdc_of[mode].name}")
+        print(f"{mode}: {clock_pin} minimum period up to {max(values.values()):.1f} ps, clock period "
+              f"{periods[clock_pin]:.1f} ps")
+
+    # Reference registers of the flat SDCs
+    # Each mode's flat SDC is written at the slow corner, and its port budgets must count from
+    # the reference register that the slow .ref file names for the views that the mode uses.
+    for mode in modes:
+        sdc = sdc_of[mode]
+        view_mode = mode if mode in view_modes else "func"
+        reference = references.get((view_mode, "slow"))
+        if sdc not in present or reference not in present:
+            continue
+        try:
+            wanted = read_reference(reference)
+        except ValueError as error:
+            fail(f"{reference} can't be read: {error}")
+            continue
+        found = sdc_reference_pins(sdc)
+        if not found:
+            fail(f"{sdc.name} counts no port budget from a reference register")
+        for clock, pins in sorted(found.items()):
+            if len(pins) != 1:
+                fail(f"{sdc.name} counts {clock}'s port budgets from {len(pins)} registers: {' '.join(sorted(pins))}")
+            elif clock not in wanted:
+                fail(f"{reference.name} has no line for {clock}, whose budgets {sdc.name} counts from a register")
+            elif next(iter(pins)) != wanted[clock][0]:
+                fail(f"{sdc.name} counts {clock}'s port budgets from {next(iter(pins))}, {reference.name} from "
+                     f"{wanted[clock][0]}")
+        if all(len(pins) == 1 and clock in wanted and next(iter(pins)) == wanted[clock][0]
+               for clock, pins in found.items()) and found:
+            print(f"{sdc.name}: port budgets count from the reference registers of {reference.name}")
 
     # Corner order
     # A fast view that is not faster than the slow one was written with the slow libraries
