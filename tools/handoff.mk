@@ -117,12 +117,14 @@ $(HANDOFF_MODE_REPORT): $(HANDOFF_ALL_VIEWS) $(HANDOFF_ALL_REFS) $(PROJECT_DIR)/
 	cat $@
 
 # MODE CONSTRAINTS
-# Each mode's SDC is written out flat at the slow corner. Its port budgets then name the
-# reference registers that this layout gives them, and it sources no other file.
+# Each mode's SDC is written out flat at the slow corner, without input drivers as the views
+# are. Its port budgets then name the reference registers that the slow .ref files give, and
+# it sources no other file. Written with the drivers, the budgets of release 1.0 counted from
+# other registers than the .ref files named.
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/timpani_pmi_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(SDC_SOURCES) $(PROJECT_DIR)/tools/handoff.tcl
 	mkdir -p $(@D) $(HANDOFF_RAW)
 	HANDOFF_CORNERS=slow HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	  HANDOFF_SDC=$(PROJECT_DIR)/sdc/$*.sdc HANDOFF_SDC_OUT=$(HANDOFF_RAW)/$(@F) \
+	  HANDOFF_SDC=$(PROJECT_DIR)/sdc/$*.sdc HANDOFF_DRIVERS=0 HANDOFF_SDC_OUT=$(HANDOFF_RAW)/$(@F) \
 	  $(HANDOFF_LAYPNR) > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { rm -f $(HANDOFF_RAW)/$(@F); tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	grep '^Handoff' $(HANDOFF_WORK)/sdc_$*.log
@@ -134,7 +136,9 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/timpani_pmi_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF
 # size differs from the die, on a folder without the bist views, on a view with one input
 # hold value above the reference arrival, on a folder without one .ref file and on a .ref
 # file without the tck line. compare_views.py must fail where a shared mode's view differs in
-# one hold value, or its .ref file in one arrival, by more than the tolerance.
+# one hold value, or its .ref file in one arrival, by more than the tolerance. check_handoff.py
+# must also fail on a bist view whose core_clk minimum period is planted at 690 ps, and on a
+# func SDC one of whose core_clk budgets counts from another register.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 
 # The first value of the first hold table of one pin, set (value=) or moved (add=).
@@ -154,7 +158,7 @@ handoff-check-bad: $(HANDOFF_FILES) $(HANDOFF_ALL_VIEWS) $(HANDOFF_ALL_REFS)
 	  HANDOFF_SDC=$(PROJECT_DIR)/sdc/func.sdc HANDOFF_DRIVERS=0 HANDOFF_LIB=$(HANDOFF_BAD)/mixed_fast.lib \
 	  $(HANDOFF_LAYPNR) > $(HANDOFF_BAD)/mixed_fast.log 2>&1 || { tail -20 $(HANDOFF_BAD)/mixed_fast.log; exit 1; }
 	! $(HANDOFF_CHECK) --view func_fast=$(HANDOFF_BAD)/mixed_fast.lib > $(HANDOFF_BAD)/mixed_fast.txt
-	grep "FAIL func fast view's core_clk minimum period .* is not below the func slow view's" $(HANDOFF_BAD)/mixed_fast.txt
+	grep "FAIL func fast view's [a-z_]* minimum period .* is not below the func slow view's" $(HANDOFF_BAD)/mixed_fast.txt
 	awk '/^ *pin\("tdo"\) *\{/ { skip = 1 } \
 	     skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
 	     { print }' $(HANDOFF_DIR)/timpani_pmi_func_fast.lib > $(HANDOFF_BAD)/no_tdo.lib
@@ -197,7 +201,20 @@ handoff-check-bad: $(HANDOFF_FILES) $(HANDOFF_ALL_VIEWS) $(HANDOFF_ALL_REFS)
 	awk '$$1 == "tck" { $$3 = sprintf("%.2f", $$3 + 5) } { print }' $(HANDOFF_RAW)/timpani_pmi_func_fast.ref > $(HANDOFF_BAD)/tap_fast.ref
 	! $(HANDOFF_COMPARE) --ref tap_fast=$(HANDOFF_BAD)/tap_fast.ref > $(HANDOFF_BAD)/tap_ref_differs.txt
 	grep '^FAIL tap differs from func in its reference arrivals: tck reference arrival [0-9.]* ps against [0-9.]* ps at fast$$' $(HANDOFF_BAD)/tap_ref_differs.txt
-	echo "check_handoff.py and compare_views.py fail as they must on all ten bad inputs"
+
+# Minimum period above the clock's and a flat SDC off its reference register
+	awk '/related_pin : "core_clk";/ { clock = 1 } clock && /timing_type : minimum_period;/ { period = 1 } \
+	  period && match($$0, /values\("[0-9.]+"\)/) { sub(/values\("[0-9.]+"\)/, "values(\"690.0\")"); n++; if (n == 2) { clock = 0; period = 0 } } \
+	  { print }' $(HANDOFF_DIR)/timpani_pmi_bist_slow.lib > $(HANDOFF_BAD)/long_period.lib
+	! $(HANDOFF_CHECK) --view bist_slow=$(HANDOFF_BAD)/long_period.lib > $(HANDOFF_BAD)/long_period.txt
+	grep 'FAIL bist slow view.s core_clk minimum period (690.0 ps) is above its 680.0 ps clock period in timpani_pmi_bist.sdc$$' $(HANDOFF_BAD)/long_period.txt
+	mkdir -p $(HANDOFF_BAD)/other_ref
+	ln -s $(filter-out %/timpani_pmi_func.sdc,$(HANDOFF_FILES)) $(HANDOFF_BAD)/other_ref/
+	awk '!done && /-clock \[get_clocks \{core_clk\}\].*-reference_pin/ { sub(/-reference_pin \[get_pins \{[^}]*\}\]/, "-reference_pin [get_pins {u_planted_reg/CLK}]"); done = 1 } { print }' \
+	  $(HANDOFF_DIR)/timpani_pmi_func.sdc > $(HANDOFF_BAD)/other_ref/timpani_pmi_func.sdc
+	! $(HANDOFF_CHECK) --dir $(HANDOFF_BAD)/other_ref > $(HANDOFF_BAD)/other_ref.txt
+	grep "FAIL timpani_pmi_func.sdc counts core_clk's port budgets from 2 registers: .*u_planted_reg/CLK" $(HANDOFF_BAD)/other_ref.txt
+	echo "check_handoff.py and compare_views.py fail as they must on all twelve bad inputs"
 
 # MINIMUM PERIOD TRACE
 # Traces the core_clk minimum_period of one mode and corner (by default bist at slow, the view
