@@ -144,6 +144,234 @@ proc place_beside_pin {buffer iterm} {
   $buffer setPlacementStatus PLACED
 }
 
+# GATES BROUGHT FORWARD
+# The Gram register's broadcast flops load straight from the shadow flops, with about 32 ps
+# of clock-to-output and wire between them, under two different clock gates: broadcast
+# group n loads shadow terms 8n to 8n+7 (rtl/gram_reg.sv). With both sides balanced the
+# copies carried 14.5 ps of effective skew at FF and took 5,062 hold buffers
+# (runs/pd_8_gram_copies.rst). After the tree each broadcast gate's clock pin moves to a
+# clock net that clocks the group's flops ::clock_forward_lead before the shadow flops that
+# feed them (mean early arrivals at the fast corner, wires estimated from placement), but
+# keeps the group's mean no earlier than ::clock_forward_floor, since the broadcast flops
+# also feed the lanes' registers through short logic. The candidates are the nets above the
+# gate's own, at any distance, and the tree's other nets whose buffer lies within
+# ::clock_forward_reach; each is tried, latest first, and timed again once connected. The
+# shadow side stays as built: the shadow D pins load from the projection's registers across
+# the projection's gate. Setup into the broadcast flops has the whole period less those
+# 32 ps; their outputs go through the lanes' logic.
+# Trials behind these figures (runs/pd_8_gram_copies.rst): the groups whose flops led their
+# shadow flops by 17 ps or more kept nearly all copies above the hold margin, those at 8 to
+# 13 ps did not. Gates as early as 89 ps, their flops at about 152 ps, moved 757 ends onto
+# the lanes' registers; a floor of 156 ps left four groups 7 to 12 ps ahead, and 148 ps let
+# them reach 22 to 28 ps with no such move (2,682 hold cells at routing against 3,053).
+set ::clock_forward_lead 20.0
+set ::clock_forward_floor 148.0
+set ::clock_forward_reach 40.0   ;# microns from the gate to the buffer that drives the net
+set ::clock_forward_tries 12
+
+# The Gram register's gates and flop clock pins by group, from the timing graph's pins,
+# since hierarchical names hold brackets.
+proc gram_clock_pins {} {
+  foreach pin [get_pins -hierarchical u_gram_reg.gen_*/CLK] {
+    set name [string map {\\ {}} [get_full_name $pin]]
+    if {[regexp {^u_gram_reg\.gen_broadcast\[(\d+)\]\.u_clock_gate\.u_icg/CLK$} $name -> index]} {
+      set ::gram_gate_pin($index) $pin
+      set ::gram_gate_iterm($index) [sta::sta_to_db_pin $pin]
+    } elseif {[regexp {^u_gram_reg\.gen_broadcast\[(\d+)\]\.group_terms} $name -> index]} {
+      lappend ::gram_broadcast_flops($index) $pin
+    } elseif {[regexp {^u_gram_reg\.gen_shadow\[(\d+)\]\.term_inverted} $name -> term]} {
+      lappend ::gram_shadow_flops([expr {$term / 8}]) $pin
+    }
+  }
+  for {set n 0} {$n < 24} {incr n} {
+    foreach table {::gram_gate_pin ::gram_broadcast_flops ::gram_shadow_flops} count {1 176 176} {
+      if {![info exists ${table}($n)] || [llength [set ${table}($n)]] != $count} {
+        error "Gram register group $n: expected $count pins in $table"
+      }
+    }
+  }
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The core_clk tree's buffered nets: net, early arrival at the buffer's output, its place.
+proc clock_tree_nets {} {
+  set found {}
+  foreach net [[clock_block] getNets] {
+    if {![string match clknet_*_core_clk_tree [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    lappend found [list $net [get_property $pin arrival_min_rise] [clock_center [$driver getInst]]]
+  }
+  return $found
+}
+
+proc nets_above {net} {
+  set names {}
+  for {set level 0} {$level < 6} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend names [$net getName]
+  }
+  return $names
+}
+
+proc bring_gates_forward {} {
+  estimate_parasitics -placement
+  gram_clock_pins
+  set nets [clock_tree_nets]
+  set units [[clock_block] getDbUnitsPerMicron]
+  set reach [expr {round($::clock_forward_reach * $units)}]
+  set moved 0
+  for {set n 0} {$n < 24} {incr n} {
+    set clock $::gram_gate_iterm($n)
+    set shadow [mean_arrival $::gram_shadow_flops($n)]
+    set start_net [$clock getNet]
+    set start [mean_arrival $::gram_broadcast_flops($n)]
+    set gate_start [get_property $::gram_gate_pin($n) arrival_min_rise]
+    if {$shadow - $start >= $::clock_forward_lead || $start <= $::clock_forward_floor} {
+      puts [format "Clock: broadcast group %d stays, flops at %.1f ps, shadow flops at %.1f ps" $n $start $shadow]
+      continue
+    }
+    lassign [clock_center [$clock getInst]] x y
+    set above [nets_above $start_net]
+    set candidates {}
+    foreach entry $nets {
+      lassign $entry net arrival location
+      lassign $location nx ny
+      set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+      if {$net eq $start_net || $arrival >= $gate_start || $arrival < $gate_start - 60.0} {
+        continue
+      }
+      if {$distance > $reach && [$net getName] ni $above} {
+        continue
+      }
+      lappend candidates [list $net $arrival]
+    }
+    # latest first: the least move that reaches the lead
+    set best $start_net
+    set best_mean $start
+    set tries 0
+    foreach entry [lsort -real -decreasing -index 1 $candidates] {
+      if {[incr tries] > $::clock_forward_tries} {
+        break
+      }
+      set net [lindex $entry 0]
+      $clock disconnect
+      $clock connect $net
+      set mean [mean_arrival $::gram_broadcast_flops($n)]
+      if {$mean < $::clock_forward_floor} {
+        break
+      }
+      if {$mean < $best_mean} {
+        set best $net
+        set best_mean $mean
+      }
+      if {$shadow - $mean >= $::clock_forward_lead} {
+        break
+      }
+    }
+    $clock disconnect
+    $clock connect $best
+    if {$best ne $start_net} {
+      incr moved
+    }
+    puts [format "Clock: broadcast group %d onto %s, flops %.1f to %.1f ps, shadow flops at %.1f ps, %d tried" \
+      $n [$best getName] $start [mean_arrival $::gram_broadcast_flops($n)] $shadow $tries]
+  }
+  puts "Clock: $moved of 24 broadcast gates brought forward"
+}
+
+# READ CLOCK MUX ENABLE
+# The report buffer's read clock mux (rtl/clock_mux.sv) gates core_clk with an AND whose
+# enable comes from a flop on core_clk's falling edge through an inverter. The AND takes
+# core_clk from the root buffer's net (108 ps at SS in release 1.0), while the tree clocked
+# the enable flop at one of its leaves (337 ps), so the half-cycle gating check met setup in
+# bist at SS by only 13.7 ps, and the bist view's core_clk minimum_period came out at
+# 681.2 ps. Sizing the flop and inverter up gained nothing (a trial met by -1.1 ps). After
+# the tree the flop takes its clock from a buffer of its own beside the root buffer, driven
+# from the net that clocks the AND: the root's net then gains one pin beside the root, and
+# the flop's clock arrives a leaf's depth earlier. Its D input comes from the synchronizer's
+# last stage on the rising edge, a half-cycle path that the flow's constraints time and
+# repair.
+set ::clock_mux_enable {^u_report_buf\.u_clock_mux\.core_enable\$_DFF_N_$}
+set ::clock_mux_enable_buffer BUFx4_ASAP7_75t_L
+
+proc clock_mux_enable_from_root {} {
+  set block [clock_block]
+  set flop ""
+  foreach inst [$block getInsts] {
+    if {[regexp $::clock_mux_enable [string map {\\ {}} [$inst getName]]]} {
+      set flop $inst
+    }
+  }
+  if {$flop eq ""} {
+    error "no read clock mux enable flop"
+  }
+  # enable flop -> inverter -> AND, whose other input is on a core_clk tree net
+  set gate_clock ""
+  foreach load [[[$flop findITerm QN] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    foreach next [[[[$load getInst] findITerm Y] getNet] getITerms] {
+      set gate [$next getInst]
+      if {![$next isInputSignal] || ![string match AND2* [[$gate getMaster] getName]]} {
+        continue
+      }
+      foreach pin [$gate getITerms] {
+        set net [$pin getNet]
+        if {[$pin isInputSignal] && $pin ne $next && $net ne "NULL" && [string match *core_clk* [$net getName]]} {
+          set gate_clock $net
+        }
+      }
+    }
+  }
+  if {$gate_clock eq ""} {
+    error "no core_clk net on the read clock mux's gate"
+  }
+  set root [net_driver $gate_clock]
+  if {$root eq ""} {
+    error "the read clock mux's clock net has no driver"
+  }
+  set master [[ord::get_db] findMaster $::clock_mux_enable_buffer]
+  set buffer [odb::dbInst_create $block $master clock_mux_enable_buffer]
+  set net [odb::dbNet_create $block clock_mux_enable_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $gate_clock
+  [$buffer findITerm Y] connect $net
+  set clock [$flop findITerm CLK]
+  set old [[$clock getNet] getName]
+  $clock disconnect
+  $clock connect $net
+  set location [[$root getInst] getLocation]
+  $buffer setLocation [expr {[lindex $location 0] + [[[$root getInst] getMaster] getWidth]}] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  global_connect
+  puts "Clock: read clock mux enable flop from $old onto a buffer of its own beside [[$root getInst] getName], on [$gate_clock getName]"
+}
+
 # STEP
 # The flow sources this file before clock tree synthesis and again after it.
 if {![info exists ::clock_tree_prepared]} {
@@ -155,6 +383,8 @@ if {![info exists ::clock_tree_prepared]} {
 } else {
   # AFTER THE TREE
   hang_macro_clock_pins
+  bring_gates_forward
+  clock_mux_enable_from_root
   set ::scan_procedures_only 1
   source [file join [file dirname $::env(POST_CTS_TCL)] scan.tcl]
   order_chains_by_leaf
@@ -165,6 +395,7 @@ if {![info exists ::clock_tree_prepared]} {
   source $::env(FLOW_SDC_FILE)
   estimate_parasitics -placement
 
+  source [file join [file dirname $::env(POST_CTS_TCL)] hold_cells.tcl]
   repair_timing_helper
   detailed_placement
   check_placement -verbose

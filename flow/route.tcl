@@ -2,8 +2,11 @@
 # A register file's pins lie 24 nm from its own M4 supply bars, and the router now and then
 # leaves a spacing fault at one of them that it does not repair in later rounds (3 to 6
 # markers at one or two pins in four runs of six). The nets at each marker, and those of the
-# macro pins around it, lose their wires and are routed again, up to three times.
+# macro pins around it, lose their wires and are routed again, up to five times. Each round
+# frees the macro pins of a wider reach around the marker: in layout flow13 a wire into a
+# register file's pin kept its short to the supply bar through three rounds at 0.5 um.
 set ::route_drc_file $::env(REPORTS_DIR)/5_route_drc.rpt
+set ::route_pin_reaches {0.5 1.5 3.0 5.0 8.0}
 set ::route_pin_reach 0.5
 
 proc route_markers {} {
@@ -67,7 +70,8 @@ proc nets_near_marker {marker} {
   return [lsort -unique $nets]
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= [llength $::route_pin_reaches]} {incr round} {
+  set ::route_pin_reach [lindex $::route_pin_reaches [expr {$round - 1}]]
   set markers [route_markers]
   if {[llength $markers] == 0} {
     break
@@ -77,7 +81,7 @@ for {set round 1} {$round <= 3} {incr round} {
     lappend nets {*}[nets_near_marker $marker]
   }
   set nets [lsort -unique $nets]
-  puts "Route clean-up $round: [llength $markers] markers, [llength $nets] nets routed again"
+  puts "Route clean-up $round: [llength $markers] markers, [llength $nets] nets within $::route_pin_reach um routed again"
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -27,7 +27,7 @@ CLASSES = [
     ("latches", "sequential", lambda inst, cell: re.match(r"(DLL|DHL|DLH)", cell)),
     ("clock gates", "clock", lambda inst, cell: cell.startswith("ICG")),
     ("clock tree buffers", "clock",
-     lambda inst, cell: re.match(r"(clkbuf_|clock_macro_buffer_|core_clk_root)", inst)),
+     lambda inst, cell: re.match(r"(clkbuf_|clock_macro_buffer_|core_clk_root|clock_mux_enable_buffer)", inst)),
     ("hold buffers", "combinational", lambda inst, cell: re.match(r"hold\d", inst)),
     ("port hold buffers", "combinational", lambda inst, cell: inst.startswith("port_hold_")),
     ("port buffers", "combinational",
