@@ -308,16 +308,16 @@ proc bring_gates_forward {} {
 # core_clk from the root buffer's net (108 ps at SS in release 1.0), while the tree clocked
 # the enable flop at one of its leaves (337 ps), so the half-cycle gating check met setup in
 # bist at SS by only 13.7 ps, and the bist view's core_clk minimum_period came out at
-# 681.2 ps. Sizing the flop and inverter up gained nothing (a trial met by -1.1 ps). After
-# the tree the flop takes its clock from a buffer of its own beside the root buffer, driven
-# from the net that clocks the AND: the root's net then gains one pin beside the root, and
-# the flop's clock arrives a leaf's depth earlier. Its D input comes from the synchronizer's
-# last stage on the rising edge, a half-cycle path that the flow's constraints time and
-# repair.
+# 681.2 ps. After the tree the flop's clock pin moves to the earliest net of the tree whose
+# buffer lies within ::clock_mux_enable_reach of it, so that the gating check gains the
+# depth of the tree below that net and the wire stays short. Trials (runs/pd_8_gram_copies.rst):
+# sizing the flop and inverter up met by -1.1 ps; the flop on the root's net itself cost
+# 1,081 more hold buffers after the tree; on a buffer of its own beside the root buffer its
+# clock pin saw 81 ps of slew at TT over the long wire, above sign-off's 60 ps.
 set ::clock_mux_enable {^u_report_buf\.u_clock_mux\.core_enable\$_DFF_N_$}
-set ::clock_mux_enable_buffer BUFx4_ASAP7_75t_L
+set ::clock_mux_enable_reach 40.0   ;# microns from the flop to the buffer that drives the net
 
-proc clock_mux_enable_from_root {} {
+proc clock_mux_enable_forward {} {
   set block [clock_block]
   set flop ""
   foreach inst [$block getInsts] {
@@ -328,48 +328,31 @@ proc clock_mux_enable_from_root {} {
   if {$flop eq ""} {
     error "no read clock mux enable flop"
   }
-  # enable flop -> inverter -> AND, whose other input is on a core_clk tree net
-  set gate_clock ""
-  foreach load [[[$flop findITerm QN] getNet] getITerms] {
-    if {![$load isInputSignal]} {
+  estimate_parasitics -placement
+  set reach [expr {round($::clock_mux_enable_reach * [$block getDbUnitsPerMicron])}]
+  lassign [clock_center $flop] x y
+  set clock [$flop findITerm CLK]
+  set old [$clock getNet]
+  set best ""
+  set best_arrival 0
+  foreach entry [clock_tree_nets] {
+    lassign $entry net arrival location
+    lassign $location nx ny
+    if {abs($nx - $x) + abs($ny - $y) > $reach} {
       continue
     }
-    foreach next [[[[$load getInst] findITerm Y] getNet] getITerms] {
-      set gate [$next getInst]
-      if {![$next isInputSignal] || ![string match AND2* [[$gate getMaster] getName]]} {
-        continue
-      }
-      foreach pin [$gate getITerms] {
-        set net [$pin getNet]
-        if {[$pin isInputSignal] && $pin ne $next && $net ne "NULL" && [string match *core_clk* [$net getName]]} {
-          set gate_clock $net
-        }
-      }
+    if {$best eq "" || $arrival < $best_arrival} {
+      set best $net
+      set best_arrival $arrival
     }
   }
-  if {$gate_clock eq ""} {
-    error "no core_clk net on the read clock mux's gate"
+  if {$best eq ""} {
+    error "no clock net of the tree within reach of the read clock mux enable flop"
   }
-  set root [net_driver $gate_clock]
-  if {$root eq ""} {
-    error "the read clock mux's clock net has no driver"
-  }
-  set master [[ord::get_db] findMaster $::clock_mux_enable_buffer]
-  set buffer [odb::dbInst_create $block $master clock_mux_enable_buffer]
-  set net [odb::dbNet_create $block clock_mux_enable_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $gate_clock
-  [$buffer findITerm Y] connect $net
-  set clock [$flop findITerm CLK]
-  set old [[$clock getNet] getName]
   $clock disconnect
-  $clock connect $net
-  set location [[$root getInst] getLocation]
-  $buffer setLocation [expr {[lindex $location 0] + [[[$root getInst] getMaster] getWidth]}] [lindex $location 1]
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-  global_connect
-  puts "Clock: read clock mux enable flop from $old onto a buffer of its own beside [[$root getInst] getName], on [$gate_clock getName]"
+  $clock connect $best
+  puts [format "Clock: read clock mux enable flop from %s onto %s, whose buffer gives %.1f ps" \
+    [$old getName] [$best getName] $best_arrival]
 }
 
 # STEP
@@ -384,7 +367,7 @@ if {![info exists ::clock_tree_prepared]} {
   # AFTER THE TREE
   hang_macro_clock_pins
   bring_gates_forward
-  clock_mux_enable_from_root
+  clock_mux_enable_forward
   set ::scan_procedures_only 1
   source [file join [file dirname $::env(POST_CTS_TCL)] scan.tcl]
   order_chains_by_leaf
