@@ -182,3 +182,70 @@ Found in layout and sign-off runs
      - medium
      - The ECO repairs every end under a 5 ps hold margin.
      - Sign-off slack check, all modes at SS, TT and FF
+
+Release 1.1 plan review
+-----------------------
+
+Findings on the plan of release 1.1 (runs/pd_8_gram_copies.rst), each with the
+run or measurement that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - action
+     - answered by
+   * - R11-1
+     - A clock buffer shared above a broadcast gate and its shadow gates takes
+       back at most the derate above the gates' clock pins; the 6.8 ps below
+       them stays, so that fix alone leaves the mean copy near 11 ps of
+       effective skew, and the 3,000 target can't rest on it.
+     - high
+     - The clock arrivals at the gates were measured on the 1.0 tree first
+       (19.5 to 22.0 ps of late less early at the gate pins, 12.9 ps taken
+       back at the shared net, so about 8 ps more at most). No shared buffer
+       was built; the broadcast gates were brought forward, the hold cells
+       allowed and the margin measured.
+     - ``make clock-group-arrivals`` on release1's tree database; the
+       functional split of every trial and of flow16 (copies 2,885 ends and
+       5,062 buffers in 1.0, 152 and 212 in flow16)
+   * - R11-2
+     - Delaying the shadow leaves would move the problem onto the shadow D
+       pins, which load from the projection's registers across the
+       projection's gate.
+     - high
+     - Only the broadcast side moves (its gates onto earlier nets of the
+       tree); the shadow side stays as built. Every split lists that class.
+     - Functional split of flow16: 69 ends and 56 buffers on the
+       projection-to-shadow class (36 and 26 in 1.0), next to the copies
+   * - R11-3
+     - A margin set from the global-route-to-routed spread alone leaves many
+       ends for the ECO, which reroutes after routing.
+     - medium
+     - The margin is the ECO's 5 ps plus the 0.1% tail of routed less
+       global-route slack at the ends under 16 ps, checked against sign-off
+       on the same ends: 8.7 ps, set to 9 ps.
+     - ``make hold-margin`` on release1's databases and sign-off at FF
+       (30,422 ends; no end under 0 in sign-off)
+   * - R11-4
+     - The remaining hold buffers are worth well under 1 mW, while the clock
+       tree draws about 16 mW; a clock change that costs 2% of clock power
+       cancels the saving.
+     - medium
+     - A layout is kept only if workload power at TT does not rise, from the
+       split of ``scripts/power_split.py`` (clock gates, tree buffers, flops,
+       hold cells, repair buffers, logic, macros).
+     - Power split of release1 (148.74 mW), power14 on flow14 (148.56 mW)
+       and full8 on flow16 (runs/signoff_full8.rst)
+   * - R11-5
+     - The floorplan derived the die from the netlist's area at 63%, so any
+       netlist change would move the die, the LEF, the pins and the bumps.
+     - high
+     - Before any other change the floorplan took 1.0's die and core as
+       fixed figures, and the floorplan check fails on another outline.
+     - ``make final`` on the unchanged netlist gave flow12's DEF byte for
+       byte; floorplan check and outline goals on flow16 (full8,
+       project-checks)

@@ -454,7 +454,10 @@ final layout has 36,812 um2 of cells and macros (placement report of the
 layout run at freeze), which is 63.3% of this core. An outline derived from the
 placed cells at 63% would be 0.5% larger in area (58,432 um2, a core two rows
 taller and 0.8 um wider). That is within the rounding of 63%, so the outline
-above stands:
+above stands. Since release 1.1 the floorplan script takes the die and core
+below as fixed figures instead of deriving them from the netlist's area, so a
+netlist change moves the utilization and never the outline that the modem top
+has placed; the floorplan check fails on any other outline:
 
 =============  ==================  ===========
                width x height, um  area, um2

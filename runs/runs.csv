@@ -21,3 +21,19 @@ flow12,1efe0c7,eco,17.4,0.0,8.7,34,0,58118,120460,global route 8055 hold buffers
 signoff-full6,5e3f480,signoff,17.4,0.0,8.7,,0,58118,120460,fifth whole run on flow12: SIGNOFF PASS 29 pass incl. rebuilt and outline goals; power 148.7 mW; IR 1.71% VDD 1.43% VSS; written to runs/signoff.csv
 release1,8b74a21,signoff,17.4,0.0,8.7,,0,58118,120460,release run on a fresh clone with an empty build folder: SIGNOFF PASS 30 pass with --release; final DEF identical to flow12; project-checks pass; 92 min
 split12-func,release1 databases (flow12),cts and grt analysis,,,,,,58118,120460,functional hold split at FF in func with hold buffers taken out: 3011 flop ends across two clock gates (5285 buffers) of which 2885 shadow to broadcast copies in u_gram_reg (5062 buffers, effective skew 14.5 ps); 467 macro inputs; 182 port inputs
+outline-fixed,ff57959,eco,,,,,0,58118,120460,fixed die and core on the unchanged netlist: final DEF byte for byte flow12's (runs/pd_8_gram_copies.rst)
+t1fwd,ff57959 + trial,grt,,,,,0,58118,120460,broadcast gates one tree net up: 2467 hold cells after the tree and 4186 at global route (8055 in 1.0)
+t2hb,ff57959 + trial,grt,,,,,0,58118,120460,HB1 to HB4 for hold repair: 3938 after the tree and 8152 at global route
+t3lead,ff57959 + trial,route,,,,,0,58118,120460,gates up to four nets 22 ps before the earliest shadow gate: 5804; copies fixed but 757 broadcast-to-lane ends at the tree
+t4fine,ff57959 + trial,route,,,,,3,58118,120460,nearest net 22 ps ahead at the gate and floor 104 ps: 4360 hold cells; 3 router markers
+t5comb,ff57959 + trial,route,,,,,0,58118,120460,t4fine with HB1 to HB4: 3605 hold cells
+t6grt,ff57959 + trial,route,,,,,0,58118,120460,t5comb with hold repaired at global route only: 3994
+t7lead,ff57959 + trial,route,,,,,0,58118,120460,t6grt with 26 ps lead and floor 100 ps: 3908
+t9hb24,ff57959 + trial,route,,,,,0,58118,120460,t5comb with margin 9 ps and HB2 to HB4 only: 3095
+t10hbonly,ff57959 + trial,route,,,,,0,58118,120460,t9hb24 with the buffers barred during hold repair: 3052
+flow14,5a919b9 with floor 156 ps,eco,12.1,0.0,5.2,,0,58118,120460,lead and floor at the flops; root buffer for the read clock mux enable: 3053 at routing and 3201 final; bist view period 667.9 ps
+power14,flow14,signoff --only power,,,,,,58118,120460,workload power 148.56 mW at TT (1.0: 148.74); hold cells 0.32 mW (0.55)
+t11buf,5a919b9 + trial,route,,,,,0,58118,120460,flow14 with a buffer of its own for gates short of the lead: 3190; not kept
+flow15,5a919b9,eco,3.6,0.0,5.2,,0,58118,120460,floor 148 ps: 2682 hold cells at routing and 2839 final (8182 in 1.0); no router violation; bist view period 676.4 ps; ECO view setup 3.6 ps
+full7,b1151b6 (flow15),signoff,9.4,0.0,8.7,,0,58118,120460,whole run with --record on flow15: SIGNOFF FAIL 28 passed; clocks failed on one pin (read clock mux enable flop 81.2 ps slew at TT against 60); its runs/signoff.csv was not kept
+flow16,c80d79a,eco,18.8,0.0,5.2,,0,58118,120460,enable flop on the earliest tree net within 40 um: 2674 hold cells at routing and 2836 final; bist view period 661.2 ps; final DEF b7d87112
