@@ -8,16 +8,15 @@ reset pins on the south edge. The outline is fixed at RTL freeze: the die is
 299.592 x 201.150 um (60,263 um2) at LANES = 2 (see Timpani-PMI specification,
 Floorplan).
 
-These notes describe layout flow12, the final layout, and each figure names
-the target or run that gives it. Sign-off timing of flow12 (run quick12) met
-every mode at the slow, typical and fast corners, with a worst setup slack
-of +17.4 ps and a worst hold slack of +8.7 ps. Release 1.0 (doc/release.rst)
-is this layout: the release run release1 rebuilt it from a fresh clone with
-the same final DEF byte for byte, ended SIGNOFF PASS with the release bars and
-the same figures, and its ``make project-checks`` gave the same core_clk
-insertion delays, input hold, IR drop and chain figures as these notes
-(runs/signoff_release1.rst). The ahb_clk and tck insertion figures come from
-``make clock-insertion`` on flow12 and were not run again in release1.
+These notes describe layout flow16, the layout of release 1.1, and each figure
+names the target or run that gives it. Sign-off timing of flow16 (whole run
+full8, runs/signoff_full8.rst) met every mode at the slow, typical and fast
+corners, with a worst setup slack of +28.8 ps and a worst hold slack of
++6.6 ps. Release 1.1 (doc/release.rst) is this layout, rebuilt from a fresh
+clone in the release run release2. The ahb_clk and tck insertion figures come
+from ``make clock-insertion`` on flow16. The outline, pins, bumps, LEF abstract
+and scan chain order are those of release 1.0 (layout flow12); the clock tree,
+the hold repair and therefore the timing views changed.
 
 Hand-off views
 --------------
@@ -163,7 +162,7 @@ top's tree must bring its own interface registers to the same arrival,
 within its skew budget.
 
 ``make clock-insertion`` measures each clock from its pin to every register,
-latch and macro clock pin that it alone reaches, on layout flow12 with its
+latch and macro clock pin that it alone reaches, on layout flow16 with its
 extracted parasitics, and writes ``build/flow/checks/clock_insertion.txt``.
 A sink counts with the later of its two edges, each
 from the clock edge it follows, so the TAP's falling-edge flops count from
@@ -181,13 +180,19 @@ capture gives the same figures as func for every clock at every corner.
 ========  ======  ===============  ===============  ===============
 clock     sinks   slow, ps         typical, ps      fast, ps
 ========  ======  ===============  ===============  ===============
-core_clk  25,737  304.6 to 359.5   231.9 to 277.2   188.4 to 229.3
-ahb_clk   462     181.2 to 250.1   134.5 to 183.0   107.9 to 146.5
-tck       52      113.2 to 120.6   79.6 to 86.0     63.2 to 69.4
+core_clk  25,737  262.1 to 376.6   202.7 to 290.8   168.1 to 241.1
+ahb_clk   462     181.7 to 251.5   134.8 to 184.2   108.1 to 147.4
+tck       52      112.5 to 119.9   79.2 to 85.8     62.8 to 69.3
 ========  ======  ===============  ===============  ===============
 
-core_clk is within its 380 ps cap at every corner, 20.5 ps under it at the
-slow corner (``make check-insertion`` checks the cap alone).
+core_clk is within its 380 ps cap at every corner, 3.4 ps under it at the
+slow corner (``make check-insertion`` checks the cap alone). In release 1.0
+(layout flow12) it was 304.6 to 359.5 ps at the slow corner. The least figure
+fell with the registers that are now clocked earlier on purpose, the read
+clock mux's enable register and the Gram register's broadcast flops
+(runs/pd_8_gram_copies.rst); which of them is the least sink was not read
+out. The latest sink, the same register in both layouts, is 17.1 ps later. Why it is later was not
+traced; the broadcast gates' clock pins now load nets higher up the tree.
 
 Port timing
 -----------
@@ -201,7 +206,8 @@ meet the hold requirement that the Liberty views give at that pin.
 A budget counts from the clock arrival at one reference register of the
 port's clock, the register whose arrival is nearest the mean arrival over
 all that clock's registers at every corner. The flat SDC of each mode in the
-hand-off names the reference registers of layout flow12. The top's tree must
+hand-off names the reference registers of layout flow16, the same ones that the
+slow ``.ref`` files name, since both are written without input drivers. The top's tree must
 bring its own interface registers to the same arrival, within its skew
 budget (see Clocks and insertion delay).
 
@@ -249,7 +255,8 @@ Pin positions
 -------------
 
 The table below is printed by ``scripts/pin_table.py`` from the PINS section
-of layout flow12's final DEF (``6_final.def`` of the ECO stage). Each
+of layout flow16's final DEF (``6_final.def`` of the ECO stage), whose pins are
+those of release 1.0's flow12. Each
 position is the pin's centre along its edge, in um from the die's lower left
 corner: y on the west and east edges, x on the south edge. The north edge
 has no pins, and the supply comes in through the bumps (see IR drop).
@@ -322,9 +329,9 @@ per covariance bank, 1.5 mW per accumulator, 0.5 mW for the report buffer),
 and each macro carries exactly its specified figure in power and IR
 analysis. The specification estimates the whole block at about 2 to 3 W/mm2.
 
-On layout flow12 sign-off measured 148.7 mW for the workload at TT (run
-full6), so the macros take 31% of it. Over the die of 60,263 um2 that is
-2.5 W/mm2, inside the specification's estimate.
+On layout flow16 sign-off measured 148.6 mW for the workload at TT (run
+full8; 148.7 mW on release 1.0's flow12), so the macros take 32% of it. Over
+the die of 60,263 um2 that is 2.5 W/mm2, inside the specification's estimate.
 
 IR drop
 -------
@@ -339,7 +346,7 @@ it and add the two drops when it checks the whole path.
 
 The block's grid ends in an M8 and M9 mesh, and the IR result holds only for
 the bump array of ``signoff/bumps.toml``. ``make bumps`` writes that file
-from the final DEF, and it matches the DEF of layout flow12.
+from the final DEF, and it matches the DEF of layout flow16, as it did flow12's.
 
 ==========  ===============================================================
 bumps       array
@@ -369,7 +376,8 @@ each pass once from core_clk to ahb_clk, and each has a lockup latch there,
 Within each clock domain the flops are ordered by clock leaf, after the
 clock tree is built, to keep the scan links on one branch of the tree. The
 order therefore belongs to one layout: the order file must come from the
-same layout as the netlist, layout flow12 for these views.
+same layout as the netlist, layout flow16 for these views (whose chains are
+ordered as flow12's were, the placement being the same).
 
 =========  ==============================================================
 signal     use
@@ -416,7 +424,7 @@ Open items
 * The macros have typical timing views only, so timing through them at the
   slow and fast corners is an estimate, in sign-off and in the hand-off
   views.
-* The hand-off views carry the clock insertion delay of layout flow12, since
+* The hand-off views carry the clock insertion delay of layout flow16, since
   their arcs count from the block's clock ports. The top must balance to the
   figures of Clocks and insertion delay, and a new layout needs new views
   and figures.
@@ -425,23 +433,24 @@ Open items
   with the constraints read without drivers, as the hand-off views are
   written, gives 13 to 26 ps less on core_clk, 15 to 28 ps less on ahb_clk
   and 20 to 46 ps less on tck on layout flow12, from the fast to the slow
-  corner. No target measures from the bare pin yet.
+  corner; this was not measured again on flow16. No target measures from the
+  bare pin yet.
 * The insertion figures are nominal. The top's own analysis with on-chip
   variation will see the spread of its derates on top of them.
 * The specification does not give the top's share of the supply drop. The
   block's result covers its own grid from the bumps down.
-* The views' minimum_period for core_clk is 681.2 ps in bist at the slow
-  corner, 1.2 ps over the 680 ps clock, although sign-off met setup in bist
-  at SS with 17.4 ps to spare. ``make handoff-trace`` traced it on the final
-  layout of the release run: it is the clock gating check at the AND gate of
-  the report buffer's read clock mux, whose enable register runs on the
-  falling edge of core_clk. That check meets setup with 13.7 ps at 680 ps,
-  but the view writer counts it into the minimum period. With that one check
-  left out in the same session, the view's figure is 666.8 ps, the least
-  period from the register paths, as in func. The bist view is committed as
-  written. A top that checks the block's minimum_period against core_clk in
-  bist at SS should take the block's sign-off result (setup met at 680 ps)
-  rather than this figure.
-* The flat SDCs are written with the input drivers, so their core_clk reference
-  register at the slow corner differs from the one that the ``.ref`` file
-  names for the views.
+* No view gives a clock a minimum_period above its period. In release 1.0
+  the bist view at the slow corner gave core_clk 681.2 ps, from the gating
+  check of the report buffer's read clock mux, whose enable register the tree
+  clocked at a leaf while the mux's AND took core_clk from the root's net. In
+  flow16 that register takes its clock from the earliest tree net near it,
+  the check meets setup with 74.5 ps at 680 ps at SS, and the bist view's
+  core_clk figure is 661.2 ps, the least period from the register paths
+  (``make handoff-trace``; check_handoff.py fails on a view whose figure is
+  above the clock's period).
+* The flat SDCs are now written, as the views are, without input drivers, so
+  their reference registers are those of the slow ``.ref`` files; a top that
+  reads the flat SDCs and the views counts every port budget from the same
+  register (check_handoff.py fails where they differ). In release 1.0 the
+  flat SDCs were written with the drivers and named other core_clk reference
+  registers than the ``.ref`` files.

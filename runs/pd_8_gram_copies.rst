@@ -186,6 +186,45 @@ and left no violation.
 Clock arrivals at FF on flow16's tree: broadcast gates 110.1 ps early (125.2 in 1.0),
 shadow gates 136.8 (133.2), broadcast flops 162.3 (176.3), shadow flops 181.7 (178.2).
 
+Workload power at TT
+--------------------
+
+Sign-off's groups and the split of ``scripts/power_split.py`` (``make power-split``) on the
+whole runs release1 (1.0, flow12) and full8 (flow16), and on the power-only run power14
+(flow14); cells are counted in sign-off's instance table:
+
+==========================  ===============  ===============  ===============
+mW (cells)                  release1         power14          full8
+==========================  ===============  ===============  ===============
+total                       148.742          148.555          148.614
+clock (sign-off)            15.722           15.730           15.723
+sequential (sign-off)       39.292           39.378           39.334
+combinational (sign-off)    46.173           45.890           46.032
+macros (sign-off)           47.555           47.557           47.525
+clock tree buffers          15.539 (1,976)   15.546 (1,977)   15.539 (1,976)
+clock gates                 0.180 (222)      0.182 (222)      0.182 (222)
+flops                       39.285 (26,191)  39.371 (26,191)  39.327 (26,191)
+hold buffers and cells      0.546 (8,182)    0.316 (3,201)    0.344 (2,836)
+repair buffers              7.934 (7,763)    7.879 (7,640)    7.908 (7,747)
+port and port hold buffers  0.035 (316)      0.042 (400)      0.042 (425)
+logic                       37.660 (94,569)  37.675 (94,475)  37.740 (94,514)
+==========================  ===============  ===============  ===============
+
+Power did not rise: 148.614 mW against 148.742. The hold cells save 0.20 mW; the clock
+tree is unchanged in power. The tree buffer counted with the clock classes in power14 is the
+read clock mux enable register's own buffer of that layout (gone in flow16).
+
+Cells after layout
+------------------
+
+Sign-off counts 133,916 placed cells in flow16 against 139,224 in flow12, 5,308 fewer.
+By class, from the same instance tables: 5,346 fewer hold buffers and cells (8,182 to
+2,836), 16 fewer repair buffers, 55 fewer logic cells (the repairs sized and rebuilt other
+cones), and 109 more port buffers (316 to 425, port hold buffers included: the ECO put back
+the port buffers that repair had taken out at 138 inputs, against 11 in 1.0). The fix itself
+adds no cell: the broadcast gates and the enable register only moved to other clock nets.
+Cell area fell from 22,940.2 to 22,464.5 um2 (full6 and full8 records).
+
 Tried and not kept
 ------------------
 
