@@ -67,6 +67,12 @@ lose at most 4.5 ps. No end of the set is under 0 in sign-off. The margin that c
 10 to 9 ps. The ECO's 5 ps still covers sign-off less routed (least -4.6 ps). The 8 ps hold
 uncertainty stays in every mode and corner of the sign-off constraints (sdc/clocks.tcl).
 
+The same measurement on flow16 with full8's sign-off (``make hold-margin
+MARGIN_SIGNOFF=build/signoff/full8``, 29,543 ends) gives 8.4 ps: a tail of -3.45 ps at the
+3,302 ends under 16 ps, no end of the set under 0 in sign-off, and sign-off less routed at
+least -6.02 ps on one end, more than the ECO's 5 ps; sign-off's worst hold on flow16 is
++6.6 ps.
+
 Trials
 ------
 
