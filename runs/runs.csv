@@ -38,3 +38,4 @@ flow15,5a919b9,eco,3.6,0.0,5.2,,0,58118,120460,floor 148 ps: 2682 hold cells at 
 full7,b1151b6 (flow15),signoff,9.4,0.0,8.7,,0,58118,120460,whole run with --record on flow15: SIGNOFF FAIL 28 passed; clocks failed on one pin (read clock mux enable flop 81.2 ps slew at TT against 60); its runs/signoff.csv was not kept
 flow16,c80d79a,eco,18.8,0.0,5.2,,0,58118,120460,enable flop on the earliest tree net within 40 um: 2674 hold cells at routing and 2836 final; bist view period 661.2 ps; final DEF b7d87112
 full8,6fcbec6 (flow16),signoff,28.8,0.0,6.6,,0,58118,120460,whole run with --record on flow16: SIGNOFF PASS 29 pass; power 148.61 mW; IR 1.71% VDD 1.38% VSS; 133916 placed cells; project-checks pass; written to runs/signoff.csv
+release2,792c37a,signoff,28.8,0.0,6.6,,0,58118,120460,release 1.1 run on a fresh clone with an empty build folder: SIGNOFF PASS 30 pass with --release; final DEF identical to flow16; project-checks pass; 82 min

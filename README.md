@@ -26,7 +26,10 @@ repair uses the kit's hold cells HB2xp67 to HB4xp67, the repair margin is measur
 (runs/pd_8_gram_copies.rst). The whole run `full8` (runs/signoff_full8.rst) on
 layout flow16 ended **SIGNOFF PASS** with `--record` and wrote runs/signoff.csv;
 `make project-checks` passed on the same layout. The release run `release2`
-(runs/signoff_release2.rst) @RELEASE2@ signoff/pending lists nothing. Every
+(runs/signoff_release2.rst) built commit 792c37a from a fresh clone with an empty build
+folder, with the final DEF byte for byte flow16's, and ended **SIGNOFF PASS** with
+`--release` (30 passed, the record compared), and its project-checks passed;
+signoff/pending lists nothing. Every
 figure below comes from run full8, from its sign-off report or, where the row
 names `project-checks`, from the project's target scripts in the same run, unless
 the row names another run; release 1.0's figure (run release1) stands beside it.
