@@ -7,17 +7,18 @@ order, laid out again to recover the area that the hold repair spent: layout flo
 cells after layout (139,224 in 1.0), 120,460 synthesized at LANES = 2, on the same die of
 299.592 x 201.150 um. The testbench and its vectors are locked and were not changed.
 
-The whole run ``full8`` on flow16 (``make signoff SIGNOFF_ARGS="--record -j 10"``, commit
-6fcbec6, runs/signoff_full8.rst) ended SIGNOFF PASS with 29 checks passed, wrote
+The whole run ``full8`` on flow16 (``make signoff SIGNOFF_ARGS="--record -j 10"``,
+commit 6fcbec6, runs/signoff_full8.rst) ended SIGNOFF PASS with 29 checks passed, wrote
 runs/signoff.csv, and ``make project-checks`` passed on the same layout. The release run
-``release2`` built everything from a fresh clone of commit 792c37a with an empty build folder
-(``make signoff NUM_CORES=8 SIGNOFF_ARGS="--release -j 10" SIGNOFF_OUT=build/signoff/release2``,
-runs/signoff_release2.rst). The fresh build's final DEF was byte for byte that of layout flow16 (MD5
-b7d87112b3175ba3613ae5243069d1a9), every figure of its sign-off report equals full8's, and
-its ``record`` check compared them with runs/signoff.csv and passed. The report says
-``release: true`` and lists no check as not run. ``make project-checks`` passed on the same layout, with the same figures as full8's. The
-run took 82 minutes: 9 for the layout and views, 48 for the sign-off command and 25 for the
-project's checks.
+``release2`` built everything from a fresh clone of commit 792c37a with an empty build
+folder (``make signoff NUM_CORES=8 SIGNOFF_ARGS="--release -j 10"
+SIGNOFF_OUT=build/signoff/release2``, runs/signoff_release2.rst). The fresh build's final
+DEF was byte for byte that of layout flow16 (MD5 b7d87112b3175ba3613ae5243069d1a9), every
+figure of its sign-off report equals full8's, and its ``record`` check compared them with
+runs/signoff.csv and passed. The report says ``release: true`` and lists no check as not
+run. ``make project-checks`` passed on the same layout, with the same figures as full8's.
+The run took 82 minutes: 9 for the layout and views, 48 for the sign-off command and 25
+for the project's checks.
 
 Verdict of release2::
 
