@@ -80,6 +80,15 @@ check-insertion: $(FINAL_NETLIST) $(FINAL_SPEF)
 check-vt-share: $(FINAL_NETLIST)
 	scripts/vt_share.sh $< $(SLVT_LIMIT_PCT)
 
+# Spare groups: count, area and the reach from every register and logic gate to the nearest
+# group and to the nearest spare of each kind, against 20 um.
+.PHONY: spares-report
+spares-report: $(FINAL_DEF)
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/spares.py report $< --table $(CHECK_DIR)/spare_groups.tsv > $(CHECK_DIR)/spares.txt \
+	  || { cat $(CHECK_DIR)/spares.txt; exit 1; }
+	cat $(CHECK_DIR)/spares.txt
+
 # Each target script must fail on a bad input: an insertion limit below the tree's delay,
 # an SLVT limit below the netlist's share, and a chain file with 100 flops taken from
 # chain 3, which puts the chains more than 2% apart, and a placed DEF whose die is 1.08 um
@@ -116,14 +125,18 @@ hold-split-bad:
 # WORKLOAD POWER BY KIND OF CELL
 # The power of a whole sign-off run split into clock gates, clock tree buffers, flops, hold
 # buffers, repair buffers and logic, checked against sign-off's own groups. POWER_RUN is the
-# run's output folder. power-split-bad feeds it a run whose groups don't add up and one with a
-# short line (tests/cases/power_split).
+# run's output folder. With POWER_BASE, a run of the layout without spares, the spares' leaf
+# load is split out too. power-split-bad feeds it a run whose groups don't add up and one with a
+# short line, and a spare leaf table that names a driver missing from the base run
+# (tests/cases/power_split).
 POWER_RUN ?= $(SIGNOFF_OUT)
 POWER_NAME ?= $(notdir $(POWER_RUN))
+POWER_BASE ?=
 .PHONY: power-split power-split-bad
 power-split:
 	mkdir -p $(CHECK_DIR)
 	status=0; python3 scripts/power_split.py $(POWER_RUN) --name $(POWER_NAME) --tsv $(CHECK_DIR)/power_split_$(POWER_NAME).tsv \
+	  $(if $(POWER_BASE),--base $(POWER_BASE) --leaves $(SPARE_DIR)/leaves.tsv) \
 	  > $(CHECK_DIR)/power_split_$(POWER_NAME).txt || status=1; cat $(CHECK_DIR)/power_split_$(POWER_NAME).txt; exit $$status
 
 power-split-bad:
@@ -132,7 +145,10 @@ power-split-bad:
 	grep -q 'FAIL: sequential: flops and latches: split 0.500 mW, sign-off 0.600 mW' build/power_split_bad.txt
 	! python3 scripts/power_split.py tests/cases/power_split/bad_line > build/power_split_bad.txt 2>&1
 	grep -q 'FAIL: line 4 of .* has 4 fields' build/power_split_bad.txt
-	echo "power_split.py fails as it must on both bad inputs"
+	! python3 scripts/power_split.py tests/cases/power_split/sequential_off --base tests/cases/power_split/sequential_off \
+	  --leaves tests/cases/power_split/leaves_unknown.tsv > build/power_split_bad.txt 2>&1
+	grep -q 'FAIL: 1 leaf drivers are not in .*instances.tsv, such as clkbuf_leaf_9_core_clk' build/power_split_bad.txt
+	echo "power_split.py fails as it must on all three bad inputs"
 
 # The margin measurement fails on a slack file with a line of three fields and on files that
 # join too few ends (tests/cases/hold_margin). It needs no layout.
@@ -146,6 +162,24 @@ hold-margin-bad:
 	  tests/cases/hold_margin/sta.tsv > build/hold_margin_bad.txt 2>&1
 	grep -q 'only 2 ends join across the three stages' build/hold_margin_bad.txt
 	echo "hold_margin.py fails as it must on both bad inputs"
+
+# SPARE CELLS AND GDS DATES
+# The spare report fails on a final DEF without group 5, and the GDS date script on a GDS cut
+# short after 1,000 bytes.
+.PHONY: spares-bad gds-dates-bad
+spares-bad: $(FINAL_DEF)
+	awk '/^ *- spare_005_/ { skip = 1 } skip && /;[ ]*$$/ { skip = 0; next } !skip' $< > $(SPARE_DIR)/without_group_5.def
+	! python3 scripts/spares.py report $(SPARE_DIR)/without_group_5.def > $(SPARE_DIR)/bad.txt
+	grep 'MISS: .* registers and gates lie farther than 20.0 um from the nearest group' $(SPARE_DIR)/bad.txt
+	rm -f $(SPARE_DIR)/without_group_5.def
+	echo "spares.py fails as it must on a layout without group 5"
+
+gds-dates-bad: $(FINAL_GDS)
+	head -c 1000 $< > $(SPARE_DIR)/cut.gds
+	! python3 scripts/gds_dates.py $(SPARE_DIR)/cut.gds > $(SPARE_DIR)/gds_bad.txt 2>&1
+	grep -q 'FAIL: .*cut.gds: record of 44 bytes at byte 962 runs past the end' $(SPARE_DIR)/gds_bad.txt
+	rm -f $(SPARE_DIR)/cut.gds
+	echo "gds_dates.py fails as it must on a GDS cut short"
 
 # CELL COUNTS BY UNIT, AT LANES=4 AND LANES=2
 .PHONY: synth-count
@@ -165,6 +199,7 @@ layout-png: $(FINAL_DEF)
 	  openroad -exit -no_init -threads 2 scripts/layout_png.tcl
 	DEF_FILE=$< PNG_FILE=runs/timpani_pmi_small.png PNG_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 2 scripts/layout_png.tcl
+	python3 scripts/spares.py picture $< runs/timpani_pmi_spares.png
 
 # Insertion delay of every clock in func and capture at each corner, for the top's balancing.
 # The figures are nominal, without on-chip variation derates. Only core_clk has a limit.
@@ -236,7 +271,7 @@ signoff: final views handoff
 	exit $$status
 
 project-checks: check-floorplan check-insertion check-vt-share checks-bad ir-drop xcheck xcheck-bad \
-                scan-sim scan-sim-bad equiv handoff handoff-check-bad
+                scan-sim scan-sim-bad equiv handoff handoff-check-bad spares-report spares-bad gds-dates-bad
 
 # CI runs two halves side by side: the function checks, and the layout. The layout half builds
 # the final database alone first, so that no two runs of the flow share a folder, and then runs
@@ -250,4 +285,5 @@ ci-function:
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 final
-	$(MAKE) --no-print-directory -j3 layout-routing layout-timing early check-floorplan equiv scan-sim scan-sim-bad
+	$(MAKE) --no-print-directory -j3 layout-routing layout-timing early check-floorplan equiv scan-sim scan-sim-bad \
+	  spares-bad gds-dates-bad

@@ -11,7 +11,11 @@ the clock classes to its clock figure, every class with the macro figure to its 
 It exits with 1 where they don't, where a file, a figure or a field is missing, or where a
 line can't be read.
 
-usage: power_split.py RUN_DIR [--name NAME] [--tsv FILE]
+With --leaves (the spare stage's table of core_clk leaf nets that took spare clock pins) and
+--base (a run of the layout without spares), the rise in each such leaf driver's switching
+power over the base run is taken out of the driver's class and shown as the spares' leaf load.
+
+usage: power_split.py RUN_DIR [--name NAME] [--tsv FILE] [--leaves FILE --base RUN_DIR]
 """
 import argparse
 import json
@@ -23,6 +27,9 @@ import sys
 # Cell names are the kit's (…_ASAP7_75t_L/SL); instance names are the flow's.
 CLASSES = [
     ("macros (instance table)", "macro", lambda inst, cell: cell.startswith("fake")),
+    ("spare flops", "sequential", lambda inst, cell: inst.startswith("spare_") and cell.startswith("SDF")),
+    ("spare clock gates", "clock", lambda inst, cell: inst.startswith("spare_") and cell.startswith("ICG")),
+    ("spare gates and ties", "combinational", lambda inst, cell: inst.startswith("spare_")),
     ("flops", "sequential", lambda inst, cell: re.match(r"(DFF|SDF|ASYNC_DFF)", cell)),
     ("latches", "sequential", lambda inst, cell: re.match(r"(DLL|DHL|DLH)", cell)),
     ("clock gates", "clock", lambda inst, cell: cell.startswith("ICG")),
@@ -60,7 +67,11 @@ def main():
     parser.add_argument("run_dir")
     parser.add_argument("--name", default="")
     parser.add_argument("--tsv")
+    parser.add_argument("--leaves")
+    parser.add_argument("--base")
     args = parser.parse_args()
+    if bool(args.leaves) != bool(args.base):
+        fail("--leaves and --base go together")
 
     report_path = os.path.join(args.run_dir, "report.json")
     table_path = os.path.join(args.run_dir, "power", "instances.tsv")
@@ -74,9 +85,34 @@ def main():
     if missing:
         fail("report.json lacks " + ", ".join(missing))
 
+    drivers = {}
+    if args.leaves:
+        if not os.path.isfile(args.leaves):
+            fail("no file " + args.leaves)
+        with open(args.leaves) as handle:
+            if handle.readline().split() != ["net", "driver", "before_ff", "after_ff"]:
+                fail("unexpected header in " + args.leaves)
+            for line in handle:
+                fields = line.split("\t")
+                if len(fields) != 4:
+                    fail("line of %d fields in %s" % (len(fields), args.leaves))
+                drivers[fields[1]] = None
+        base_path = os.path.join(args.base, "power", "instances.tsv")
+        if not os.path.isfile(base_path):
+            fail("no file " + base_path)
+        base_switching = {}
+        with open(base_path) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] in drivers:
+                    base_switching[fields[0]] = float(fields[3])
+        missing = [name for name in drivers if name not in base_switching]
+        if missing:
+            fail("%d leaf drivers are not in %s, such as %s" % (len(missing), base_path, missing[0]))
+
     power = {name: 0.0 for name, _, _ in CLASSES}
     count = {name: 0 for name, _, _ in CLASSES}
-    group_of = {name: group for name, group, _ in CLASSES}
+    group_of = {name: group for name, group, _ in CLASSES + [("spare leaf load", "clock", None)]}
     with open(table_path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
@@ -96,9 +132,21 @@ def main():
                 if test(inst, cell):
                     power[name] += parts[3] * 1000.0
                     count[name] += 1
+                    if inst in drivers:
+                        drivers[inst] = (name, (parts[1] - base_switching[inst]) * 1000.0)
                     break
     if sum(count.values()) == 0:
         fail(table_path + " holds no instance")
+    leaf_load = 0.0
+    if drivers:
+        missing = [name for name, entry in drivers.items() if entry is None]
+        if missing:
+            fail("%d leaf drivers are not in %s, such as %s" % (len(missing), table_path, missing[0]))
+        for name, rise in drivers.values():
+            power[name] -= rise
+            leaf_load += rise
+    power["spare leaf load"] = leaf_load
+    count["spare leaf load"] = len(drivers)
 
     def group_sum(group):
         return sum(power[name] for name in power if group_of[name] == group)
@@ -138,9 +186,14 @@ def main():
         if group == "macro":
             continue
         print("%-36s %-14s %8d %10.3f" % (cls, group, count[cls], power[cls]))
+    print("%-36s %-14s %8d %10.3f" % ("spare leaf load (leaf drivers' rise)", "clock", count["spare leaf load"],
+                                     leaf_load))
     print("%-36s %-14s %8s %10.3f" % ("other cells on clock nets", "clock", "", clock_remainder))
     print("%-36s %-14s %8d %10.3f" % ("macros (sign-off's macro figure)", "macro", count["macros (instance table)"],
                                      figures["macro_power_mw"]))
+    spare_classes = [cls for cls in power if cls.startswith("spare")]
+    print("%-36s %-14s %8d %10.3f" % ("spares, all (spare lines above)", "", sum(count[cls] for cls in spare_classes
+                                      if cls != "spare leaf load"), sum(power[cls] for cls in spare_classes)))
     print("sign-off groups: clock %.3f, sequential %.3f, combinational %.3f, macros %.3f, total %.3f mW"
           % (figures["clock_power_mw"], figures["sequential_power_mw"], figures["combinational_power_mw"],
              figures["macro_power_mw"], figures["power_mw"]))
