@@ -134,6 +134,16 @@ from = ["u_ahb_regs.rbuf_ren", "u_ahb_regs.rbuf_raddr", "u_report_buf.u_ram.u_ma
 modes = ["bist"]
 reason = "while BIST holds the report buffer on core_clk, the AHB side has acknowledged the hold and issues no read"
 
+# SPARES
+# The spare stage adds spare groups to the routed layout after the ECO, whose DEF is the start.
+# No cell of it may move, change or go, and the spare flops and clock gates are the only new
+# sinks of the tree.
+[frozen]
+start = "$flow/eco_rounds/7_eco.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "the spare groups (spare_*) are added into free sites, with their inputs tied and the clock pins of their flops and clock gates on core_clk leaf nets"
+
 # HANDOFF
 # make handoff-commit copies the text views of build/handoff into handoff/.
 [[rebuilt]]
