@@ -200,6 +200,21 @@ IR      register      bits   use
 1111    BYPASS        1      also every other code
 ======  ============  =====  ==================================================
 
+IDCODE's version field (bits 31:28, now ``0001``) is how the top tells a
+metal revision apart. Spare group 0 sits beside the four version flops
+(``u_tap_ctrl.dr_shift[31:28]``, within 1 um of their centre), so a metal
+fix can step the field with that group alone:
+
+* its NAND2, NOR2 and inverters decode Capture-DR with IDCODE in the
+  instruction register from the TAP's state and instruction nets,
+* for each version bit that changes, the net into that flop's D pin is cut
+  and the group's XOR2 (or its XNOR2 with the decode inverted) is put in
+  between, with the decode on its other input.
+
+Only the captured value changes. Shifting and every other instruction pass
+through the XOR unchanged. Stepping from ``0001`` to ``0010`` changes bits 28
+and 29, so it takes both the XOR2 and the XNOR2 of the group.
+
 MBIST_STATUS, captured in Capture-DR:
 
 =======  ==============================================================

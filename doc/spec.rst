@@ -491,6 +491,62 @@ Macros are placed by the data flow.
 
 Signals route on M1 to M7. M8 and M9 carry only supply.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare groups in its base layers, so that a logic fix after
+the masks are made needs new metal only. A group holds the functions that
+common metal fixes need, 17 LVT cells of about 2.3 um2:
+
+=========================  =======  ==============================
+cell                       count    inputs tied to
+=========================  =======  ==============================
+SDFHx1 scan flop           2        D, SI and SE low
+ICGx2 clock gate           1        ENA and SE low
+XOR2x1, XNOR2x1            1, 1     low
+AOI22x1, OAI22x1           1, 1     high, low
+NAND2x1, NOR2x1            2, 2     high, low
+BUFx2, INVx1, INVx2        1, 2, 1  high, high, low
+TIELOx1, TIEHIx1           1, 1     none, they drive the ties
+=========================  =======  ==============================
+
+Every spare data input is tied through its own group's tie cell, never
+straight to a rail, and every spare output is open. The cells are named
+``spare_<group>_<role>``. The flops and the clock gate are ordinary core_clk
+sinks: each clock pin hangs on the nearest core_clk leaf net whose registers
+meet hold by at least 15 ps, so that no register clock pin is unclocked in
+any mode and a later fix needs no new clock wire. A leaf net with less hold
+slack is passed over because the added load delays its capture edge.
+
+A fix must find every function close by, so the reach is measured from each
+placed register and logic gate (clock tree, hold, repair, port and scan
+enable buffers aside) to the centre of the nearest group and to the nearest
+spare of each kind (flop, clock gate, XOR, AOI). The limit is 20 um of
+Manhattan distance for every one of these. A group at 20 um covers a diamond
+of 800 um2, so the 42,716 um2 of rows outside the macros need at least 54
+groups even if they tiled perfectly. They don't: each bank pin channel is
+about 11 um wide and 42 um deep and closed at the core edge, the accumulator
+channels and the gaps beside the macros are narrower still, and the channel
+pitches (47.36 um along the banks, 20.36 um at the accumulators) share no
+grid, so each channel and gap needs groups of its own. The group points are
+therefore derived from the placed design, not from a fixed grid:
+
+* the first group sits beside the TAP's IDCODE version bits,
+* each next group goes to the point with room for a group that covers the
+  most registers and gates not yet within the planning reach,
+* groups that the others make redundant are dropped.
+
+A group's cells spread up to about 3.5 um from its point, so the planning
+reach is below 20 um. At a planning reach of 18 um, 127 groups meet the
+limit for the group centre and for every kind (19.2 um at most, on the
+flow16 layout); at 19 um, 123 groups leave the clock gate at 20.4 um. So the
+block carries 127 groups, 2,159 cells or 1.6% of the placed cells.
+
+The groups go into the routed layout after the last ECO. Each cell takes
+free sites that fill and decap cells held, beside its group point, and no
+other cell moves, changes or goes. Only the tie nets and the leaf nets that
+gained a spare are routed again.
+
 Power grid
 ----------
 
@@ -534,8 +590,11 @@ Test
 Scan
 ~~~~
 
-Every flop except those of the TAP and the reset synchronizers is scanned.
-Those two control test and reset, so they stay out of the chains. After the
+Every flop except those of the TAP, the reset synchronizers and the spare
+groups is scanned. The first two control test and reset, so they stay out of
+the chains. The spare flops (``spare_*_flop_*``) hold a tied D and drive
+nothing, so a chain through them would test nothing, and a metal fix that
+uses one would have to cut the chain. They are left out by name. After the
 first global placement the flops are stitched by location into 16 chains
 (scan_in[15:0] to scan_out[15:0]) whose lengths are within 2% of each other.
 The balance forces some chains across a clock domain, and a DLLx1 lockup
@@ -580,6 +639,8 @@ memory BIST, 25 macros                   under 12,000 core_clk cycles           
 outline                                  1.5:1 at 63% utilization                floorplan check
 die area and aspect (fixed at freeze)    at most 60,263 um2, 1.485 to 1.515      sign-off goals
 signal routing                           M1 to M7                                floorplan check
+spare reach, group centre and each kind  at most 20 um from every register and   own script, final layout
+                                         logic gate
 instances                                about 120,000 at LANES = 2, the value   first synthesis
                                          nearest the asked-for 82,000
 =======================================  ======================================  =================================
