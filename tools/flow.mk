@@ -117,8 +117,8 @@ flow-synth-count:
 # an ECO to the failing paths, so that it reroutes few nets, and -hold_beyond aims the failing
 # ends 10 ps past the margin. The 5 ps hold margin covers the gap between the ECO's timing and
 # sign-off's, which read -2.2 ps at FF on a shift end that the ECO had left at +1.4 ps.
-# The result is the layout's last stage: FLOW_VARIANT eco holds its database, DEF, netlist,
-# SPEF and the GDS that the stock merge step streams from that DEF.
+# FLOW_VARIANT eco holds the final database, DEF, netlist, SPEF and the GDS that the stock merge
+# step streams from that DEF, after the spare cells.
 ECO_DIR = $(FLOW_BUILD)/eco_rounds
 FINAL_DIR = $(FLOW_BUILD)/results/asap7/timpani_pmi/eco
 FINAL_ODB = $(FINAL_DIR)/6_final.odb
@@ -126,6 +126,7 @@ FINAL_DEF = $(FINAL_DIR)/6_final.def
 FINAL_NETLIST = $(FINAL_DIR)/6_final.v
 FINAL_SPEF = $(FINAL_DIR)/6_final.spef
 FINAL_GDS = $(FINAL_DIR)/6_final.gds
+ECO_ODB = $(ECO_DIR)/7_eco.odb
 ECO_SDCS = sdc/flow.sdc sdc/shift.sdc sdc/bist.sdc
 # The port rounds come last and read the constraints without input drivers: an input whose
 # paths miss hold at a minimum input delay of 0 gets buffers after its port buffer.
@@ -138,10 +139,9 @@ ECO_HOLD_OPTIONS = -hold_missed_only -hold_beyond 10
 flow-eco: $(FINAL_ODB)
 flow-eco-gds: $(FINAL_GDS)
 
-$(FINAL_ODB): $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(addprefix $(PROJECT_DIR)/,$(ECO_SDCS)) $(SDC_SOURCES)
+$(ECO_ODB): $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(addprefix $(PROJECT_DIR)/,$(ECO_SDCS)) $(SDC_SOURCES)
 	rm -rf $(ECO_DIR)
-	mkdir -p $(ECO_DIR) $(FINAL_DIR)
-	rm -f $(FINAL_DIR)/6_final.*
+	mkdir -p $(ECO_DIR)
 	cd $(PROJECT_DIR) && input=$<; round=0; \
 	for sdc in $(ECO_SDCS) $(ECO_PORT_SDCS:%=ports:%); do \
 	  round=$$((round + 1)); ports=0; \
@@ -154,15 +154,45 @@ $(FINAL_ODB): $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(addprefi
 	  grep "^ECO" $$log; \
 	  input=$(ECO_DIR)/7_eco.odb; \
 	done
-	for ext in def v spef; do cp $(ECO_DIR)/7_eco.$$ext $(FINAL_DIR)/6_final.$$ext; done
+
+$(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.spef: $(ECO_ODB)
+
+# SPARE CELLS
+# scripts/spares.py plans the spare groups on the ECO's DEF, and flow/spares.tcl puts them into
+# free sites of the routed database in laypnr, ties their inputs, hangs their clock pins on the
+# tree and routes only those nets. Its result is the final layout, and 7_eco.def stays as the
+# start of sign-off's frozen check.
+SPARE_DIR = $(FLOW_BUILD)/spares
+SPARE_PLAN_REACH ?= 18
+SPARE_HOLD_FLOOR ?= 15
+$(FINAL_ODB): $(ECO_ODB) $(ECO_DIR)/7_eco.def $(PROJECT_DIR)/flow/spares.tcl $(PROJECT_DIR)/scripts/spares.py
+	rm -rf $(SPARE_DIR)
+	mkdir -p $(SPARE_DIR) $(FINAL_DIR)
+	rm -f $(FINAL_DIR)/6_final.*
+	python3 $(PROJECT_DIR)/scripts/spares.py plan $(ECO_DIR)/7_eco.def $(SPARE_DIR)/plan.tsv --plan-reach $(SPARE_PLAN_REACH)
+	cd $(PROJECT_DIR) && SPARE_INPUT=$(ECO_ODB) SPARE_INPUT_SPEF=$(ECO_DIR)/7_eco.spef SPARE_SDC=$(PROJECT_DIR)/sdc/flow.sdc \
+	  SPARE_PLAN=$(SPARE_DIR)/plan.tsv SPARE_DIR=$(SPARE_DIR) SPARE_OUTPUT=$(SPARE_DIR)/8_spares SPARE_HOLD_FLOOR=$(SPARE_HOLD_FLOOR) \
+	  laypnr -exit -threads $(NUM_CORES) flow/spares.tcl > $(SPARE_DIR)/spares.log 2>&1 \
+	  || { tail -20 $(SPARE_DIR)/spares.log; exit 1; }
+	grep "^Spares: [^s]" $(SPARE_DIR)/spares.log
+	python3 $(PROJECT_DIR)/scripts/spares.py report $(SPARE_DIR)/8_spares.def --table $(SPARE_DIR)/groups.tsv \
+	  > $(SPARE_DIR)/report.txt || { cat $(SPARE_DIR)/report.txt; exit 1; }
+	cat $(SPARE_DIR)/report.txt
+	python3 $(PROJECT_DIR)/scripts/spares.py leaves $(SPARE_DIR)/8_spares.def $(ECO_DIR)/7_eco.spef $(SPARE_DIR)/8_spares.spef \
+	  $(SPARE_DIR)/leaves.tsv
+	for ext in def v spef; do cp $(SPARE_DIR)/8_spares.$$ext $(FINAL_DIR)/6_final.$$ext; done
 	cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_DIR)/6_final.sdc
-	cp $(ECO_DIR)/7_eco.odb $@
+	cp $(SPARE_DIR)/8_spares.odb $@
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_ODB)
 
-$(FINAL_GDS): $(FINAL_ODB)
+# The stock merge step streams the GDS from the final DEF and stamps each library and cell
+# with the time of the run. scripts/gds_dates.py sets every stamp to zero, so that the same
+# DEF always gives the same bytes.
+$(FINAL_GDS): $(FINAL_ODB) $(PROJECT_DIR)/scripts/gds_dates.py
 	mkdir -p $(FLOW_BUILD)/logs/asap7/timpani_pmi/eco
-	$(ORFS) FLOW_VARIANT=eco do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	$(ORFS) FLOW_VARIANT=eco do-gds > $(SPARE_DIR)/gds.log 2>&1 || { tail -20 $(SPARE_DIR)/gds.log; exit 1; }
+	python3 $(PROJECT_DIR)/scripts/gds_dates.py $@
 	ls -l $@
 
 # SIGN-OFF EARLY CHECK
