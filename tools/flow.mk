@@ -163,7 +163,7 @@ $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.spef: $(ECO_ODB)
 # tree and routes only those nets. Its result is the final layout, and 7_eco.def stays as the
 # start of sign-off's frozen check.
 SPARE_DIR = $(FLOW_BUILD)/spares
-SPARE_PLAN_REACH ?= 18
+SPARE_PLAN_REACH ?= 19
 SPARE_HOLD_FLOOR ?= 15
 $(FINAL_ODB): $(ECO_ODB) $(ECO_DIR)/7_eco.def $(PROJECT_DIR)/flow/spares.tcl $(PROJECT_DIR)/scripts/spares.py
 	rm -rf $(SPARE_DIR)
