@@ -249,3 +249,72 @@ run or measurement that answers it.
      - ``make final`` on the unchanged netlist gave flow12's DEF byte for
        byte; floorplan check and outline goals on flow16 (full8,
        project-checks)
+
+Release 1.2 plan review
+-----------------------
+
+Findings on the plan of release 1.2 (spare cells, runs/pd_9_spares.rst), each with the
+run that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - action
+     - answered by
+   * - R12-1
+     - Spare flops and a spare clock gate with their clock pins tied low leave
+       about 160 register clock pins unclocked in every mode, so sign-off's
+       constrained check fails; scan stitching finds no clock behind a tie
+       cell; a later fix would need a new clock wire on a tree 3.4 ps under
+       its insertion cap.
+     - high
+     - The spare flops and clock gates hang on the nearest core_clk leaf net
+       whose registers meet hold by 15 ps or more, with data, scan and enable
+       pins tied. They stay out of the chains by name and are listed as
+       unscanned in the specification (Test, Scan), and the insertion check
+       counts them.
+     - Sign-off constrained and clocks checks of full10; ``make
+       check-insertion`` on flow17 (latest sink unchanged at 376.6 ps, with
+       the spare flops among the sinks)
+   * - R12-2
+     - A metal-programmable IDCODE field built in the RTL breaks the locked
+       unit bench, and synthesis and the floorplan's tie repair would fold or
+       delete the opposite-value cells.
+     - high
+     - No RTL change. Group 0 sits beside the IDCODE version flops, and
+       Interface, TAP, says how a metal fix on it steps bits 31:28.
+     - ``make spares-report`` on flow17: group 0 within 1 um of the version
+       flops' centre
+   * - R12-3
+     - A 20 um reach with about 1% of cells on one regular grid is impossible
+       here, since the channels are narrow, closed and on pitches that share
+       no grid.
+     - high
+     - The reach is measured from the placed registers and logic gates, the
+       groups are placed by a greedy cover that reaches into every channel and
+       gap, and the count is derived in the specification (Floorplan, Spare
+       cells) as the lowest planning reach that meets 20 um for every kind.
+     - ``make spares-report`` on flow17 (123 groups, 1.5% of placed cells,
+       every kind within 20 um) and its failing twin ``make spares-bad``
+   * - R12-4
+     - Re-placing the block around fixed groups re-opens the narrow 1.1
+       closure.
+     - medium
+     - The spares go into the routed database after the last ECO, in free
+       sites, moving no cell, and sign-off's frozen check from the ECO's DEF
+       proves it.
+     - Frozen check of full10 (no cell moved, resized or removed); hold cells
+       and insertion of flow17 against flow16's
+   * - R12-5
+     - A power bar of 1.1's total plus the spares' leakage lies inside the
+       run-to-run spread, and clocked spares add about 0.2 mW of clock pin
+       power.
+     - medium
+     - The power split carries spare lines (flops, clock gates, gates and ties,
+       and the rise of their leaf drivers), and every other class is held to
+       within 0.1 mW of 1.1's.
+     - Power split of full8 and full10 side by side (runs/pd_9_spares.rst)

@@ -418,6 +418,40 @@ trst_n length and its release with tms high        Resets
 BIST requested during a search                     Requests that meet
 =================================================  ==========================
 
+Spare cells
+-----------
+
+Since release 1.2 the block carries 123 spare groups of 17 cells (2,091
+cells, AREA um2) in its base layers, so that a logic fix after the masks
+are made needs only new metal. Specification, Floorplan, gives the contents
+and how the count was derived. For the top the spares are ordinary cells:
+
+* they are in the netlist, the GDS and the SPEF, named ``spare_<group>_<role>``
+  (``spare_042_xor``), with every input tied by the group's own tie cells
+  (nets ``spare_<group>_lo`` and ``spare_<group>_hi``) and every output open,
+* the two flops and the clock gate of each group are core_clk sinks on the
+  nearest leaf net with enough hold slack, so they are in the insertion
+  figures above and in the timing views, and they are out of the scan chains,
+* they draw about 0.2 mW at TT, leaf wire included (runs/pd_9_spares.rst).
+
+For a later metal-only fix:
+
+* ``build/flow/spares/groups.tsv`` lists each group's centre, and
+  ``make spares-report`` the reach from every register and logic gate to the
+  nearest group and to the nearest flop, clock gate, XOR and AOI (19.7 um at
+  most on this layout, against 20 um),
+* a flop's or clock gate's clock pin is already on a core_clk leaf. All 381
+  such pins are on leaves behind one of the design's clock gates, most of
+  them behind the projection's (89) and the two lanes' (82 and 49), as 94% of
+  the block's flops are. A fix that needs a free-running clock moves the pin
+  to an ungated leaf in metal,
+* the fix cuts the tie net at the inputs it uses and leaves the tie cell in
+  place for the inputs that stay tied,
+* group 0 sits beside the IDCODE version flops, and Interface, TAP, says how
+  a fix steps the version field,
+* sign-off's frozen check, started from the layout before the fix, shows that
+  no base-layer cell moved, changed or went.
+
 Open items
 ----------
 

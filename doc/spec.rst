@@ -537,10 +537,10 @@ therefore derived from the placed design, not from a fixed grid:
 * groups that the others make redundant are dropped.
 
 A group's cells spread up to about 3.5 um from its point, so the planning
-reach is below 20 um. At a planning reach of 18 um, 127 groups meet the
-limit for the group centre and for every kind (19.2 um at most, on the
-flow16 layout); at 19 um, 123 groups leave the clock gate at 20.4 um. So the
-block carries 127 groups, 2,159 cells or 1.6% of the placed cells.
+reach is below 20 um. At a planning reach of 19 um, 123 groups meet the
+limit for the group centre and for every kind (19.9 um at most, on the
+flow16 layout); at 20 um, 108 groups leave the group centre at 20.8 um. So
+the block carries 123 groups, 2,091 cells or 1.5% of the placed cells.
 
 The groups go into the routed layout after the last ECO. Each cell takes
 free sites that fill and decap cells held, beside its group point, and no
