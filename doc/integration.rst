@@ -422,7 +422,7 @@ Spare cells
 -----------
 
 Since release 1.2 the block carries 123 spare groups of 17 cells (2,091
-cells, AREA um2) in its base layers, so that a logic fix after the masks
+cells, 283.3 um2) in its base layers, so that a logic fix after the masks
 are made needs only new metal. Specification, Floorplan, gives the contents
 and how the count was derived. For the top the spares are ordinary cells:
 
@@ -438,13 +438,13 @@ For a later metal-only fix:
 
 * ``build/flow/spares/groups.tsv`` lists each group's centre, and
   ``make spares-report`` the reach from every register and logic gate to the
-  nearest group and to the nearest flop, clock gate, XOR and AOI (19.7 um at
+  nearest group and to the nearest flop, clock gate, XOR and AOI (19.9 um at
   most on this layout, against 20 um),
-* a flop's or clock gate's clock pin is already on a core_clk leaf. All 381
-  such pins are on leaves behind one of the design's clock gates, most of
-  them behind the projection's (89) and the two lanes' (82 and 49), as 94% of
-  the block's flops are. A fix that needs a free-running clock moves the pin
-  to an ungated leaf in metal,
+* a flop's or clock gate's clock pin is already on a core_clk leaf. 321 of
+  the 369 such pins are on leaves behind one of the design's clock gates,
+  most of them behind the projection's (104) and the two lanes' (58 and 44),
+  as 94% of the block's flops are. A fix that needs a free-running clock
+  moves the pin to an ungated leaf in metal,
 * the fix cuts the tie net at the inputs it uses and leaves the tie cell in
   place for the inputs that stay tied,
 * group 0 sits beside the IDCODE version flops, and Interface, TAP, says how
