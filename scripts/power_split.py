@@ -28,7 +28,8 @@ import sys
 CLASSES = [
     ("macros (instance table)", "macro", lambda inst, cell: cell.startswith("fake")),
     ("spare flops", "sequential", lambda inst, cell: inst.startswith("spare_") and cell.startswith("SDF")),
-    ("spare clock gates", "clock", lambda inst, cell: inst.startswith("spare_") and cell.startswith("ICG")),
+    # A spare clock gate drives no clock net, and sign-off counts it with the combinational cells.
+    ("spare clock gates", "combinational", lambda inst, cell: inst.startswith("spare_") and cell.startswith("ICG")),
     ("spare gates and ties", "combinational", lambda inst, cell: inst.startswith("spare_")),
     ("flops", "sequential", lambda inst, cell: re.match(r"(DFF|SDF|ASYNC_DFF)", cell)),
     ("latches", "sequential", lambda inst, cell: re.match(r"(DLL|DHL|DLH)", cell)),
