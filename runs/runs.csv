@@ -39,3 +39,8 @@ full7,b1151b6 (flow15),signoff,9.4,0.0,8.7,,0,58118,120460,whole run with --reco
 flow16,c80d79a,eco,18.8,0.0,5.2,,0,58118,120460,enable flop on the earliest tree net within 40 um: 2674 hold cells at routing and 2836 final; bist view period 661.2 ps; final DEF b7d87112
 full8,6fcbec6 (flow16),signoff,28.8,0.0,6.6,,0,58118,120460,whole run with --record on flow16: SIGNOFF PASS 29 pass; power 148.61 mW; IR 1.71% VDD 1.38% VSS; 133916 placed cells; project-checks pass; written to runs/signoff.csv
 release2,792c37a,signoff,28.8,0.0,6.6,,0,58118,120460,release 1.1 run on a fresh clone with an empty build folder: SIGNOFF PASS 30 pass with --release; final DEF identical to flow16; project-checks pass; 82 min
+ci12,ee7f037,ci,,,,,,,,make ci through .ci/run on a fresh clone with an empty build folder and HOME: passed in 3887 s; constraint and SDC audit 3177 s; machine shared with spare trials
+spares127,1e0fb17,spares,17.0,0.0,8.6,,0,58118,120460,127 spare groups at an 18 um planning reach after the ECO (ECO DEF = flow16's); flow timing; replaced by 123 groups at 19 um
+full9,d830b8c (spares127),signoff,,,,,,58118,120460,whole run with --record on the 127 groups; stopped after 30 minutes when 19 um was found to reach; no record kept
+flow17,8bd1a07,spares,17.1,0.0,8.3,,0,58118,120460,123 spare groups (2091 cells) at a 19 um planning reach; flow timing; ECO DEF = flow16's b7d87112; final DEF 5268cdca
+full10,deeea6a (flow17),signoff,28.0,0.0,6.7,,0,58118,120460,whole run with --record on flow17: SIGNOFF PASS 30 pass; frozen 2091 added 0 moved; power 149.167 mW; 136007 placed cells; project-checks pass; written to runs/signoff.csv
