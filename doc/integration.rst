@@ -8,15 +8,17 @@ reset pins on the south edge. The outline is fixed at RTL freeze: the die is
 299.592 x 201.150 um (60,263 um2) at LANES = 2 (see Timpani-PMI specification,
 Floorplan).
 
-These notes describe layout flow16, the layout of release 1.1, and each figure
-names the target or run that gives it. Sign-off timing of flow16 (whole run
-full8, runs/signoff_full8.rst) met every mode at the slow, typical and fast
-corners, with a worst setup slack of +28.8 ps and a worst hold slack of
-+6.6 ps. Release 1.1 (doc/release.rst) is this layout, rebuilt from a fresh
-clone in the release run release2. The ahb_clk and tck insertion figures come
-from ``make clock-insertion`` on flow16. The outline, pins, bumps, LEF abstract
-and scan chain order are those of release 1.0 (layout flow12); the clock tree,
-the hold repair and therefore the timing views changed.
+These notes describe layout flow17, the layout of release 1.2, and each figure
+names the target or run that gives it. Sign-off timing of flow17 (whole run
+full10, runs/signoff_full10.rst) met every mode at the slow, typical and fast
+corners, with a worst setup slack of +28.0 ps and a worst hold slack of
++6.7 ps. Release 1.2 (doc/release.rst) is this layout, rebuilt from a fresh
+clone in the release run release3. The insertion figures come from ``make
+clock-insertion`` on flow17. flow17 is release 1.1's layout (flow16) with spare
+groups added after the last ECO. The outline, pins, bumps, LEF abstract and
+scan chain order are those of release 1.0 (layout flow12); the clock tree and
+hold repair are 1.1's, and the timing views changed where the spares load the
+tree.
 
 Hand-off views
 --------------
@@ -162,7 +164,7 @@ top's tree must bring its own interface registers to the same arrival,
 within its skew budget.
 
 ``make clock-insertion`` measures each clock from its pin to every register,
-latch and macro clock pin that it alone reaches, on layout flow16 with its
+latch and macro clock pin that it alone reaches, on layout flow17 with its
 extracted parasitics, and writes ``build/flow/checks/clock_insertion.txt``.
 A sink counts with the later of its two edges, each
 from the clock edge it follows, so the TAP's falling-edge flops count from
@@ -180,19 +182,19 @@ capture gives the same figures as func for every clock at every corner.
 ========  ======  ===============  ===============  ===============
 clock     sinks   slow, ps         typical, ps      fast, ps
 ========  ======  ===============  ===============  ===============
-core_clk  25,737  262.1 to 376.6   202.7 to 290.8   168.1 to 241.1
-ahb_clk   462     181.7 to 251.5   134.8 to 184.2   108.1 to 147.4
+core_clk  25,983  262.1 to 376.6   202.7 to 290.8   168.1 to 241.1
+ahb_clk   462     181.8 to 251.5   134.8 to 184.2   108.1 to 147.4
 tck       52      112.5 to 119.9   79.2 to 85.8     62.8 to 69.3
 ========  ======  ===============  ===============  ===============
 
 core_clk is within its 380 ps cap at every corner, 3.4 ps under it at the
-slow corner (``make check-insertion`` checks the cap alone). In release 1.0
-(layout flow12) it was 304.6 to 359.5 ps at the slow corner. The least figure
-fell with the registers that are now clocked earlier on purpose, the read
-clock mux's enable register and the Gram register's broadcast flops
-(runs/pd_8_gram_copies.rst); which of them is the least sink was not read
-out. The latest sink, the same register in both layouts, is 17.1 ps later. Why it is later was not
-traced; the broadcast gates' clock pins now load nets higher up the tree.
+slow corner (``make check-insertion`` checks the cap alone). The 246 spare
+flops are among its sinks, and they moved no figure of flow16. In release 1.0
+(layout flow12) it was 304.6 to 359.5 ps at the slow corner. The least sink is
+now the read clock mux's enable register, which is clocked early on purpose.
+The latest, the same flop of bank 8 in both layouts, is 17.1 ps later because
+the Gram register's broadcast gates, brought forward in 1.1, load two nets high
+on its branch (runs/pd_9_spares.rst).
 
 Port timing
 -----------
@@ -206,7 +208,7 @@ meet the hold requirement that the Liberty views give at that pin.
 A budget counts from the clock arrival at one reference register of the
 port's clock, the register whose arrival is nearest the mean arrival over
 all that clock's registers at every corner. The flat SDC of each mode in the
-hand-off names the reference registers of layout flow16, the same ones that the
+hand-off names the reference registers of layout flow17, the same ones that the
 slow ``.ref`` files name, since both are written without input drivers. The top's tree must
 bring its own interface registers to the same arrival, within its skew
 budget (see Clocks and insertion delay).
@@ -255,7 +257,7 @@ Pin positions
 -------------
 
 The table below is printed by ``scripts/pin_table.py`` from the PINS section
-of layout flow16's final DEF (``6_final.def`` of the ECO stage), whose pins are
+of layout flow17's final DEF (``6_final.def`` of the spare stage), whose pins are
 those of release 1.0's flow12. Each
 position is the pin's centre along its edge, in um from the die's lower left
 corner: y on the west and east edges, x on the south edge. The north edge
@@ -329,8 +331,9 @@ per covariance bank, 1.5 mW per accumulator, 0.5 mW for the report buffer),
 and each macro carries exactly its specified figure in power and IR
 analysis. The specification estimates the whole block at about 2 to 3 W/mm2.
 
-On layout flow16 sign-off measured 148.6 mW for the workload at TT (run
-full8; 148.7 mW on release 1.0's flow12), so the macros take 32% of it. Over
+On layout flow17 sign-off measured 149.2 mW for the workload at TT (run
+full10; 148.6 mW on release 1.1's flow16, 0.54 mW of the difference in the
+spares and their leaf load), so the macros take 32% of it. Over
 the die of 60,263 um2 that is 2.5 W/mm2, inside the specification's estimate.
 
 IR drop
@@ -346,7 +349,7 @@ it and add the two drops when it checks the whole path.
 
 The block's grid ends in an M8 and M9 mesh, and the IR result holds only for
 the bump array of ``signoff/bumps.toml``. ``make bumps`` writes that file
-from the final DEF, and it matches the DEF of layout flow16, as it did flow12's.
+from the final DEF, and it matches the DEF of layout flow17, as it did flow12's.
 
 ==========  ===============================================================
 bumps       array
@@ -376,8 +379,9 @@ each pass once from core_clk to ahb_clk, and each has a lockup latch there,
 Within each clock domain the flops are ordered by clock leaf, after the
 clock tree is built, to keep the scan links on one branch of the tree. The
 order therefore belongs to one layout: the order file must come from the
-same layout as the netlist, layout flow16 for these views (whose chains are
-ordered as flow12's were, the placement being the same).
+same layout as the netlist, layout flow17 for these views (whose chains are
+ordered as flow12's were, the placement being the same; the spare flops are in
+no chain).
 
 =========  ==============================================================
 signal     use
@@ -458,7 +462,7 @@ Open items
 * The macros have typical timing views only, so timing through them at the
   slow and fast corners is an estimate, in sign-off and in the hand-off
   views.
-* The hand-off views carry the clock insertion delay of layout flow16, since
+* The hand-off views carry the clock insertion delay of layout flow17, since
   their arcs count from the block's clock ports. The top must balance to the
   figures of Clocks and insertion delay, and a new layout needs new views
   and figures.
@@ -467,7 +471,7 @@ Open items
   with the constraints read without drivers, as the hand-off views are
   written, gives 13 to 26 ps less on core_clk, 15 to 28 ps less on ahb_clk
   and 20 to 46 ps less on tck on layout flow12, from the fast to the slow
-  corner; this was not measured again on flow16. No target measures from the
+  corner; this was not measured again on flow16 or flow17. No target measures from the
   bare pin yet.
 * The insertion figures are nominal. The top's own analysis with on-chip
   variation will see the spread of its derates on top of them.
@@ -476,10 +480,11 @@ Open items
 * No view gives a clock a minimum_period above its period. In release 1.0
   the bist view at the slow corner gave core_clk 681.2 ps, from the gating
   check of the report buffer's read clock mux, whose enable register the tree
-  clocked at a leaf while the mux's AND took core_clk from the root's net. In
-  flow16 that register takes its clock from the earliest tree net near it,
-  the check meets setup with 74.5 ps at 680 ps at SS, and the bist view's
-  core_clk figure is 661.2 ps, the least period from the register paths
+  clocked at a leaf while the mux's AND took core_clk from the root's net.
+  Since flow16 that register takes its clock from the earliest tree net near
+  it, and the check met setup with 74.5 ps at 680 ps at SS. On flow17 every
+  view's core_clk figure is at most 662.9 ps (661.2 ps on flow16), the least
+  period from the register paths
   (``make handoff-trace``; check_handoff.py fails on a view whose figure is
   above the clock's period).
 * The flat SDCs are now written, as the views are, without input drivers, so
