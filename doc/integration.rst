@@ -440,7 +440,7 @@ and how the count was derived. For the top the spares are ordinary cells:
 
 For a later metal-only fix:
 
-* ``build/flow/spares/groups.tsv`` lists each group's centre, and
+* ``runs/spare_groups.tsv`` lists each group's centre on flow17, and
   ``make spares-report`` the reach from every register and logic gate to the
   nearest group and to the nearest flop, clock gate, XOR and AOI (19.9 um at
   most on this layout, against 20 um),

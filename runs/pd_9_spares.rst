@@ -52,7 +52,7 @@ shows it failing on the final DEF without group 5):
    IDCODE version bits dr_shift[31:28]: group 0 at 1.0 um
 
 ``runs/timpani_pmi_spares.png`` (``make layout-png``) shows the groups in red with their
-20 um diamonds.
+20 um diamonds, and ``runs/spare_groups.tsv`` lists each group's centre.
 
 The stage removed 2,631 fill and decap cells, placed the 2,091 spares in their sites and
 1,908 new fill cells (``SPARE_FILL_*``) in what was left, made 246 tie nets, and hung the
@@ -181,7 +181,10 @@ Two GDS files streamed from the same DEF (runs full8 and release2) differed in 1
 all in the hour, minute and second of the library's and each cell's date records. The
 flow now sets every such date to zero after the merge (``scripts/gds_dates.py``; ``make
 gds-dates-bad`` shows it failing on a GDS cut short), and both files then had the same
-SHA-256, 2bdafaad29673858eece5c0400b993f4ddec475ce40e0e31b0024f33b93be088.
+SHA-256, 2bdafaad29673858eece5c0400b993f4ddec475ce40e0e31b0024f33b93be088. flow17's GDS,
+streamed at 13:29 UTC in the working clone and again in the release run's fresh clone about
+an hour later, had the same SHA-256 both times,
+6935476e5790f719077a90ff61d826b00a3a85e34eddd4746366ed51551edcd4.
 
 CI time
 -------
