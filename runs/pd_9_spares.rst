@@ -20,14 +20,14 @@ group then take the free runs nearest its point, the clock gate and the AOI firs
 reach is measured from each register and gate centre to the nearest group centre and to the
 nearest spare of each kind, on the planned places (before the stage ran):
 
-=============  ======  =====  ==========  ====  =====  ===
-planning reach groups  group  clock gate  AOI   flop   XOR
-=============  ======  =====  ==========  ====  =====  ===
-17 um          142     17.4   18.3        17.8  18.1   17.8
-18 um          127     18.2   19.6        18.8  19.7   18.6
-19 um          123     19.2   19.9        19.7  19.8   19.5
-20 um          108     20.8   21.0        20.8  21.1   20.8
-=============  ======  =====  ==========  ====  =====  ===
+==============  ======  =====  ==========  ====  =====  ====
+planning reach  groups  group  clock gate  AOI   flop   XOR
+==============  ======  =====  ==========  ====  =====  ====
+17 um           142     17.4   18.3        17.8  18.1   17.8
+18 um           127     18.2   19.6        18.8  19.7   18.6
+19 um           123     19.2   19.9        19.7  19.8   19.5
+20 um           108     20.8   21.0        20.8  21.1   20.8
+==============  ======  =====  ==========  ====  =====  ====
 
 The first plans put the larger cells first, and left the clock gate at 20.0 um for 18 um
 and at 20.4 um for 19 um; placing the clock gate and the AOI first gave the rows above.
