@@ -1,3 +1,167 @@
+Release 1.2
+===========
+
+Release 1.2 of Timpani-PMI is commit f8afdee. It is release 1.1's block, with the same
+RTL, testbench, vectors, macro models, outline, pins, bumps, LEF abstract, scan chains,
+clock tree and hold repair, and 123 spare groups of 17 cells in its base layers, so that a
+logic fix after the masks are made needs new metal only: layout flow17, 136,007 cells after
+layout (133,916 in 1.1), on the same die of 299.592 x 201.150 um. The testbench and its
+vectors are locked and were not changed, and no RTL file changed.
+
+The whole run ``full10`` on flow17 (``make signoff SIGNOFF_ARGS="--record -j 10"``, commit
+deeea6a, runs/signoff_full10.rst) ended SIGNOFF PASS with 30 checks passed, wrote
+runs/signoff.csv, and ``make project-checks`` passed on the same layout. The release run
+``release3`` built everything from a fresh clone of commit f8afdee with an empty build
+folder (``make signoff NUM_CORES=8 SIGNOFF_ARGS="--release -j 10"
+SIGNOFF_OUT=build/signoff/release3``, runs/signoff_release3.rst). The fresh build's ECO
+DEF was flow16's byte for byte and its final DEF flow17's (MD5
+5268cdca0b97cd871c5007e042ebc670), every figure of its sign-off report equals full10's,
+and its ``record`` check compared them with runs/signoff.csv and passed. The report says
+``release: true`` and lists no check as not run; the lock check was not applicable in
+that clone, which had no copy of the locked limits beside it, and passed in full10. ``make
+project-checks`` passed on the same layout.
+
+Verdict of release3::
+
+    SIGNOFF PASS timpani_pmi: 30 passed; not applicable: lock, antenna, levels, faults
+
+What changed since 1.1, and why
+-------------------------------
+
+- A spare stage runs on the routed database after the last ECO round. It puts 123 groups
+  into free sites that fill and decap cells held, each of two scan flops, a clock gate,
+  XOR2, XNOR2, AOI22, OAI22, two NAND2, two NOR2, a buffer, three inverters and a tie-low
+  and tie-high cell, with every input tied by the group's own tie cell and every output
+  open (Specification, Floorplan, Spare cells; R12-4).
+- The spare flops and clock gates are ordinary core_clk sinks on the nearest leaf net
+  whose registers meet hold by 15 ps or more, so no clock pin is unclocked and a fix needs
+  no new clock wire. They are out of the scan chains and counted in the insertion check
+  (R12-1).
+- The groups are placed by a greedy cover over the placed registers and logic gates, and
+  19 um is the largest planning reach that keeps every register and gate within 20 um of a
+  group centre and of each kind of spare. Group 0 sits beside the IDCODE version flops,
+  and Interface, TAP, says how a metal fix steps the version field (R12-2, R12-3).
+- Sign-off's frozen check starts from the ECO's DEF and passes with 2,091 cells added and
+  none moved, resized or removed.
+- The power split shows the spares apart, and the rise of their leaf drivers' power as
+  their leaf load (R12-5).
+- The merge step's GDS date stamps are set to zero, so that one DEF always streams to the
+  same bytes. Two streams of 1.1's DEF had differed in 1,302 bytes, all of them dates.
+- The latest core_clk sink and the worst hold of 1.1 were traced (runs/pd_9_spares.rst).
+  A fix was tried on a copy and not built.
+
+Figures of both releases
+------------------------
+
+====================================  ==============================  ===========================  ===========================
+target                                limit                           1.2 (full10)                 1.1 (full8)
+====================================  ==============================  ===========================  ===========================
+setup, all modes, SS/TT/FF            >= 0                            +28.0 ps at SS               +28.8 ps at SS
+hold, all modes, SS/TT/FF             >= 0                            +6.7 ps at FF                +6.6 ps at FF
+spare reach, group centre and kinds   <= 20 um                        19.2 um, 19.9 um             no spares
+spare groups and cells                the lowest count that reaches   123, 2,091 (1.5%)            none
+frozen from the ECO's DEF             none moved, resized, removed    0, 0, 0 (2,091 added)        n/a
+hold buffers and cells, final layout  at most 3,000                   2,836                        2,836
+placed cells                                                          136,007                      133,916
+cell area                                                             22,747.8 um2                 22,464.5 um2
+workload power at TT                  1.1's plus the spare line       149.167 mW, bar 149.156      148.614 mW
+other classes of the power split      within 0.1 mW of 1.1's          +0.007 mW at most            n/a
+input hold at the pins, no driver     no need at min input delay 0    -13.9 ps at worst            -13.8 ps at worst
+views' minimum period                 at most the clock's period      662.9 ps (core_clk)          661.2 ps (core_clk)
+static IR drop per rail               <= 2.4%                         1.72% VDD, 1.39% VSS         1.71% VDD, 1.38% VSS
+core_clk insertion, func and capture  <= 380 ps                       262.1 to 376.6 ps at SS      262.1 to 376.6 ps at SS
+SLVT share                            <= 35% of cells                 12.3% of 136,007             12.5% of 133,916
+scan chains                           16, within 2%                   16 x 1,633, shift passes     16 x 1,633, shift passes
+memory BIST, 25 macros                < 12,000 core_clk cycles        2,662 cycles                 2,662 cycles
+18-subband report                     <= 20,000 core_clk cycles       14,230 cycles                14,230 cycles
+coverage, lines and branches          >= 90%                          99.3%, 98.0%                 99.3%, 98.0%
+mutants caught, all and control       >= 85%, >= 70%                  96.7%, 75%                   96.7%, 75%
+equivalence, final netlist to RTL     proved                          EQUIVALENT                   EQUIVALENT
+router DRC, deck DRC, LVS             0, clean                        0, clean                     0, clean
+die area, aspect                      <= 60,263 um2, 1.485 to 1.515   60,263 um2, 1.489            60,263 um2, 1.489
+synthesized cells                     about 120,000 at LANES = 2      120,460                      120,460
+====================================  ==============================  ===========================  ===========================
+
+The power split of both (runs/pd_9_spares.rst), in mW:
+
+==========================  ===============  ===============
+mW (cells)                  1.1, full8       1.2, full10
+==========================  ===============  ===============
+clock tree buffers          15.539 (1,976)   15.538 (1,976)
+clock gates                 0.182 (222)      0.182 (222)
+flops and latches           39.334 (26,196)  39.341 (26,196)
+hold cells                  0.344 (2,836)    0.344 (2,836)
+repair buffers              7.908 (7,747)    7.909 (7,747)
+port buffers                0.042 (425)      0.042 (425)
+logic                       37.740 (94,514)  37.743 (94,514)
+macros                      47.525           47.526
+spares and their leaf load                   0.542 (2,091)
+total                       148.614          149.167
+==========================  ===============  ===============
+
+Views of release 1.2
+--------------------
+
+The views are made as for 1.0 (below), from layout flow17, and committed under
+``handoff/`` (commit 95a47bd). The LEF is 1.1's byte for byte; the Liberty, ``.ref`` and
+SDC views changed where the spares load the tree. The built views of the release run,
+each with the same SHA-256 as the working clone's build for full10:
+
+=====================  ============  ================================================================
+file                   bytes         SHA-256
+=====================  ============  ================================================================
+``timpani_pmi.gds``    183,494,202   6935476e5790f719077a90ff61d826b00a3a85e34eddd4746366ed51551edcd4
+``timpani_pmi.spef``   180,308,353   f99c4ce0f14915e538e9d63a491e7fc9a98ed67036d408290ce6287241403f1a
+``timpani_pmi.v``      18,382,316    28e765096fe44f71735ed6cac77b0f761e383e597b3d4c05692aaff2a23fe5aa
+=====================  ============  ================================================================
+
+Since 1.2 the GDS's date records are zeroed, so its hash identifies the layout. The 1.1
+and 1.0 hashes below are of GDS files with dates, and a new stream of those layouts gives
+another hash; their final DEFs are the figures that identify them.
+
+Review of the release 1.2 plan
+------------------------------
+
+The findings R12-1 to R12-5 and what answers each are in doc/design_review.rst (Release
+1.2 plan review):
+
+======  ===============================================  ====================================
+id      finding                                          answered by
+======  ===============================================  ====================================
+R12-1   spare clock pins tied low leave registers        constrained and clocks in full10;
+        unclocked                                        insertion with the spares as sinks
+R12-2   an IDCODE field built in the RTL breaks the      spare report: group 0 1.0 um from
+        locked bench                                     the version flops
+R12-3   a 20 um reach on one regular grid is             spare report on flow17 and its
+        impossible here                                  failing twin
+R12-4   re-placing re-opens the narrow 1.1 closure       frozen in full10; hold cells and
+                                                         insertion equal to flow16's
+R12-5   a power bar of total plus leakage lies in        power split of full8 and full10
+        the run-to-run spread
+======  ===============================================  ====================================
+
+Open items of release 1.2
+-------------------------
+
+Nothing is open on either pending list. None of these is a failing check:
+
+- Workload power misses its bar by 0.011 mW: 149.167 mW against 1.1's 148.614 mW plus the
+  spare line's 0.542 mW. The flops on the spares' leaf nets draw 0.006 mW more under the
+  slower clock edge, and 0.005 mW is spread over logic, repair buffers and macros. The
+  spare line as specified carries neither.
+- The latest core_clk sink is 3.4 ps under the cap and the worst hold is +6.7 ps. Both are
+  traced to the 1.1 clock change and repair margin; the fix that was tried costs 15 ps of
+  setup at a bank macro with typical timing only and was not built.
+- 321 of the 369 spare clock pins are on leaves behind a functional clock gate. A fix that
+  needs a free-running clock moves the pin to an ungated leaf in metal. The worst clock
+  slew at TT is 41.1 ps, at a spare flop on a leaf that took six spare pins (limit 60 ps).
+- The SRAM macros have typical timing views only, so every figure through them at SS and
+  FF is an estimate. LVS compares without devices, and the deck DRC runs on sampled
+  windows.
+- Six mutants survive; doc/test.rst gives for each the reason that no port input shows it.
+- CI took 64.8 minutes on a fresh clone of commit ee7f037 with an empty HOME, against an
+  aim of 30; the sign-off command's constraint audit took 53 of them.
+
 Release 1.1
 ===========
 
