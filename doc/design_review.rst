@@ -274,7 +274,7 @@ run that answers it.
      - high
      - The spare flops and clock gates hang on the nearest core_clk leaf net
        whose registers meet hold by 15 ps or more, with data, scan and enable
-       pins tied. They stay out of the chains by name and are listed as
+       pins tied. They are added after the chains are stitched, so they stay out of them, and are listed as
        unscanned in the specification (Test, Scan), and the insertion check
        counts them.
      - Sign-off constrained and clocks checks of full10; ``make

@@ -594,7 +594,8 @@ Every flop except those of the TAP, the reset synchronizers and the spare
 groups is scanned. The first two control test and reset, so they stay out of
 the chains. The spare flops (``spare_*_flop_*``) hold a tied D and drive
 nothing, so a chain through them would test nothing, and a metal fix that
-uses one would have to cut the chain. They are left out by name. After the
+uses one would have to cut the chain. They are added after the chains are
+stitched, so no chain passes through them, and their names mark them. After the
 first global placement the flops are stitched by location into 16 chains
 (scan_in[15:0] to scan_out[15:0]) whose lengths are within 2% of each other.
 The balance forces some chains across a clock domain, and a DLLx1 lockup
