@@ -274,9 +274,9 @@ run that answers it.
      - high
      - The spare flops and clock gates hang on the nearest core_clk leaf net
        whose registers meet hold by 15 ps or more, with data, scan and enable
-       pins tied. They are added after the chains are stitched, so they stay out of them, and are listed as
-       unscanned in the specification (Test, Scan), and the insertion check
-       counts them.
+       pins tied. They are added after the chains are stitched, so they stay
+       out of them. The specification lists them as unscanned (Test, Scan),
+       and the insertion check counts them.
      - Sign-off constrained and clocks checks of full10; ``make
        check-insertion`` on flow17 (latest sink unchanged at 376.6 ps, with
        the spare flops among the sinks)
