@@ -159,8 +159,9 @@ Nothing is open on either pending list. None of these is a failing check:
   FF is an estimate. LVS compares without devices, and the deck DRC runs on sampled
   windows.
 - Six mutants survive; doc/test.rst gives for each the reason that no port input shows it.
-- CI took 64.8 minutes on a fresh clone of commit ee7f037 with an empty HOME, against an
-  aim of 30; the sign-off command's constraint audit took 53 of them.
+- CI took 51.7 minutes on a fresh clone of commit be97228 with an empty build folder and
+  HOME (64.8 at ee7f037 on a shared machine), against an aim of 30; the sign-off command's
+  constraint audit took 41 of them.
 
 Release 1.1
 ===========

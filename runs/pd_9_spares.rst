@@ -193,4 +193,6 @@ CI time
 empty build folder and an empty HOME, through ``.ci/run``: it passed in 3,887 s (64.8
 minutes). The sign-off command's constraint and SDC audit of the routed layout took 3,177 s
 of that. The machine was not idle: the spare stage trials and a 4-thread trace ran beside
-it.
+it. Run ci13 repeated it on a fresh clone of commit be97228 (release 1.2 with its records)
+with nothing else running: it passed in 3,102 s (51.7 minutes), 2,456 s of them in the
+audit. The spare stage and its two failing twins are in that time.

@@ -45,3 +45,4 @@ full9,d830b8c (spares127),signoff,,,,,,58118,120460,whole run with --record on t
 flow17,8bd1a07,spares,17.1,0.0,8.3,,0,58118,120460,123 spare groups (2091 cells) at a 19 um planning reach; flow timing; ECO DEF = flow16's b7d87112; final DEF 5268cdca
 full10,deeea6a (flow17),signoff,28.0,0.0,6.7,,0,58118,120460,whole run with --record on flow17: SIGNOFF PASS 30 pass; frozen 2091 added 0 moved; power 149.167 mW; 136007 placed cells; project-checks pass; written to runs/signoff.csv
 release3,f8afdee,signoff,28.0,0.0,6.7,,0,58118,120460,release 1.2 run on a fresh clone with an empty build folder: SIGNOFF PASS 30 pass with --release (lock n/a in that clone); final DEF identical to flow17; GDS SPEF and netlist SHA-256 equal to full10's build; project-checks pass; 80 min
+ci13,be97228,ci,,,,,,,,make ci through .ci/run on a fresh clone with an empty build folder and HOME: passed in 3102 s; constraint and SDC audit 2456 s; machine otherwise idle

@@ -86,8 +86,8 @@ Open, none of it a failing check:
 - 321 of the 369 spare clock pins sit on leaves behind a functional clock gate, as most
   flops do; a fix that needs a free-running clock moves the pin in metal. The worst clock
   slew at TT is now 41.1 ps at a spare flop (24.5 ps in 1.1, limit 60 ps).
-- CI takes 64.8 minutes on a fresh clone, above its aim of 30, most of it in the sign-off
-  command's constraint audit of the routed layout.
+- CI takes 51.7 minutes on a fresh clone (run ci13), above its aim of 30, most of it in
+  the sign-off command's constraint audit of the routed layout.
 
 Release 1.1 and 1.0 stay buildable from their commits: `git checkout 792c37a` (1.1) or
 `git checkout 8b74a21` (1.0), then `make signoff NUM_CORES=8 SIGNOFF_ARGS="--release -j
@@ -130,11 +130,11 @@ scan check, the layout sign-off subsets (routing, and constraints, placement, ma
 and slack), equivalence of the final netlist, the scan shift simulation with its
 failing twin, and the spare report and GDS date script on their bad inputs. A subset
 fails on anything that signoff/pending does not list. `make ci` passed through .ci/run
-on a fresh clone of commit ee7f037 (release 1.1 with its notes) with an empty build
-folder and an empty HOME in 3,887 s (64.8 minutes, run ci12), 3,177 s of it in the
-sign-off command's constraint and SDC audit of the routed layout, while other runs
-shared the machine. Earlier clean-clone runs took 52.6 and 62 minutes (commits 4920470
-and b6306c9). The spare stage adds about 4 minutes to the layout half.
+on a fresh clone of commit be97228 (release 1.2 with its records) with an empty build
+folder and an empty HOME in 3,102 s (51.7 minutes, run ci13), 2,456 s of it in the
+sign-off command's constraint and SDC audit of the routed layout; no other run shared the
+machine. At commit ee7f037 (release 1.1) it took 3,887 s (run ci12) while other runs shared
+the machine, and earlier clean-clone runs took 52.6 and 62 minutes.
 
 `make signoff` builds the final layout and the hand-off views, runs the whole
 sign-off (55 minutes with `SIGNOFF_ARGS="--record -j 10"` in run full10) and then
