@@ -150,6 +150,29 @@ power-split-bad:
 	grep -q 'FAIL: 1 leaf drivers are not in .*instances.tsv, such as clkbuf_leaf_9_core_clk' build/power_split_bad.txt
 	echo "power_split.py fails as it must on all three bad inputs"
 
+# The rise of a run's workload power over POWER_BASE (the layout before the spare stage), cell by
+# cell, by cause: the spares, their leaf drivers, the other sinks of those leaf nets, and every
+# other cell by class, and the nets whose capacitance changed. power-delta-bad feeds it a base that lacks a cell and a base that holds a
+# spare, and the good case (tests/cases/power_delta).
+.PHONY: power-delta power-delta-bad
+power-delta:
+	mkdir -p $(CHECK_DIR)
+	status=0; python3 scripts/power_delta.py $(POWER_RUN) $(POWER_BASE) $(FINAL_DEF) --spef --base-def $(ECO_DIR)/7_eco.def --tsv $(CHECK_DIR)/power_delta_$(POWER_NAME).tsv \
+	  > $(CHECK_DIR)/power_delta_$(POWER_NAME).txt || status=1; cat $(CHECK_DIR)/power_delta_$(POWER_NAME).txt; exit $$status
+
+power-delta-bad:
+	mkdir -p build
+	python3 scripts/power_delta.py tests/cases/power_delta/run tests/cases/power_delta/base tests/cases/power_delta/spares.def \
+	  > build/power_delta_bad.txt
+	grep -q 'rise of everything else: 10.00 uW, of it 10.00 uW on the sinks of spare leaves' build/power_delta_bad.txt
+	! python3 scripts/power_delta.py tests/cases/power_delta/run tests/cases/power_delta/base_missing \
+	  tests/cases/power_delta/spares.def > build/power_delta_bad.txt 2>&1
+	grep -q 'FAIL: 1 cells of .* are not in .*base_missing/power/instances.tsv, such as _1_' build/power_delta_bad.txt
+	! python3 scripts/power_delta.py tests/cases/power_delta/run tests/cases/power_delta/run \
+	  tests/cases/power_delta/spares.def > build/power_delta_bad.txt 2>&1
+	grep -q 'FAIL: the base run .* holds 1 spare cells, such as spare_000_flop_0' build/power_delta_bad.txt
+	echo "power_delta.py gives the good case and fails as it must on both bad inputs"
+
 # The margin measurement fails on a slack file with a line of three fields and on files that
 # join too few ends (tests/cases/hold_margin). It needs no layout.
 .PHONY: hold-margin-bad
@@ -281,7 +304,7 @@ ci: views
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test function-signoff xcheck xcheck-bad hold-split-bad power-split-bad hold-margin-bad
+	$(MAKE) --no-print-directory -j1 model-test function-signoff xcheck xcheck-bad hold-split-bad power-split-bad hold-margin-bad power-delta-bad
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 final
