@@ -146,9 +146,13 @@ Open items of release 1.2
 Nothing is open on either pending list. None of these is a failing check:
 
 - Workload power misses its bar by 0.011 mW: 149.167 mW against 1.1's 148.614 mW plus the
-  spare line's 0.542 mW. The flops on the spares' leaf nets draw 0.006 mW more under the
-  slower clock edge, and 0.005 mW is spread over logic, repair buffers and macros. The
-  spare line as specified carries neither.
+  spare line's 0.542 mW. Compared cell by cell (runs power16 and power17, power only, on
+  flow16 and flow17; ``make power-delta``), 5.8 uW of the rest is the slower clock edge at
+  the other clock pins of the spares' leaf nets and 5.7 uW is switching on nets whose
+  capacitance the spares' new wires raised (85.7 fF on 21,499 nets, 72.5 fF of it on nets
+  whose own wires are unchanged). The spare line as specified carries neither, and both
+  come from the load and wire that any spares add, so the miss was not chased with another
+  layout (runs/pd_9_spares.rst, Power).
 - The latest core_clk sink is 3.4 ps under the cap and the worst hold is +6.7 ps. Both are
   traced to the 1.1 clock change and repair margin; the fix that was tried costs 15 ps of
   setup at a bank macro with typical timing only and was not built.

@@ -115,13 +115,58 @@ total                          148.614          149.167          +0.553
 =============================  ===============  ===============  ========
 
 Every class but the spares is within 0.1 mW of 1.1's. The total misses its bar by
-0.011 mW: 148.614 + 0.542 = 149.156 mW against 149.167 mW. The flops on the 170 spare
-leaves draw 0.006 mW more (their clock edges are slower under the added load), and the rest
-(0.005 mW) is spread over logic, repair buffers and macros, whose nets include the 267
-rerouted neighbours. Both are effects of the spares that the spare line, as specified
-(their own cells and the rise of their leaf drivers), does not carry. No other attempt was
-made to close the 0.011 mW: the 8.9 uW tree buffer that drives nothing (below) would cover
-it, but it sits in the closure that this release keeps.
+0.011 mW: 148.614 + 0.542 = 149.156 mW against 149.167 mW.
+
+Where the 0.011 mW comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two power-only sign-off runs at commit 73af718, with the flow rebuilt from an empty build
+folder (final DEF MD5 5268cdca…, ECO DEF b7d87112…, as above), reproduce both totals:
+power16 (``signoff run --only power`` with the ``flow`` variable pointed at a folder whose
+final DEF is the ECO's, that is flow16) gave 148.614 mW, and power17 (the same on flow17)
+149.167 mW with the split above. ``make power-delta POWER_RUN=build/signoff/power17
+POWER_BASE=build/signoff/power16`` (``scripts/power_delta.py``) compares the two runs cell
+by cell; every cell but the spares and fill is in both, and the rises add up to the
+difference of the two instance tables (macros' fixed power aside, which is the same in
+both):
+
+====================================================  =======  ========
+cause (power17 over power16)                          cells    uW
+====================================================  =======  ========
+spare cells, their own power                          2,091    335.65
+spare leaf drivers, switching (the spare leaf load)   170      206.24
+**spare line, the two above**                                  541.89
+spare leaf drivers, internal                          170      -1.50
+other clock pins on the spare leaf nets               2,874    5.81
+other cells, switching                                7,421    5.66
+other cells, internal and leakage                     1,891    0.43
+**rise outside the spare line**                                10.40
+====================================================  =======  ========
+
+Cells here are those whose power moved by more than 0.1 nW (1,845 of the 2,091 spares). The
+other cells' switching rise is 2.56 uW in logic, 1.25 in repair buffers, 0.94 in tree
+buffers, 0.61 in flops, 0.27 in macros and 0.03 in the rest.
+With ``--spef`` the script also compares both runs' extracted capacitance at TT:
+
+.. code-block:: text
+
+   spare nets            246 nets,     246 changed,   +230.6 fF in all
+   spare leaf nets       170 nets,     170 changed,    +68.2 fF in all
+   other, rerouted       267 nets,     267 changed,    +13.2 fF in all
+   other, same wires  154436 nets,   21232 changed,    +72.5 fF in all
+
+So the rise outside the spare line has two causes, both the load and wire that the spares
+add. 5.8 uW is the slower clock edge at the other clock pins of the 170 leaf nets: the 369
+spare clock pins add 68 fF of wire and their pin load, of which each clock gate's is
+2.27 fF (a flop's 0.49 fF). 5.7 uW is switching on nets whose capacitance rose; 72.5 of
+their 85.7 fF is on 21,232 nets whose wires are unchanged, that is coupling to the spares'
+new tie and clock wires, and 13.2 fF on the 267 neighbours that the router took up again.
+Neither can be taken to zero while spares load the leaf nets and add wires beside the
+existing ones: another choice of leaves (clock gates on lightly used leaves, fewer pins on
+one net) could cut the first part, not the second, and would still miss. No second or third
+layout was built for it; the miss stays listed at its one figure, 0.011 mW on flow17. The
+tree buffer that drives nothing (8.9 uW, below) would cover it, but it sits in the closure
+that this release keeps.
 
 The latest core_clk sink and the worst hold of 1.1
 --------------------------------------------------

@@ -46,3 +46,5 @@ flow17,8bd1a07,spares,17.1,0.0,8.3,,0,58118,120460,123 spare groups (2091 cells)
 full10,deeea6a (flow17),signoff,28.0,0.0,6.7,,0,58118,120460,whole run with --record on flow17: SIGNOFF PASS 30 pass; frozen 2091 added 0 moved; power 149.167 mW; 136007 placed cells; project-checks pass; written to runs/signoff.csv
 release3,f8afdee,signoff,28.0,0.0,6.7,,0,58118,120460,release 1.2 run on a fresh clone with an empty build folder: SIGNOFF PASS 30 pass with --release (lock n/a in that clone); final DEF identical to flow17; GDS SPEF and netlist SHA-256 equal to full10's build; project-checks pass; 80 min
 ci13,be97228,ci,,,,,,,,make ci through .ci/run on a fresh clone with an empty build folder and HOME: passed in 3102 s; constraint and SDC audit 2456 s; machine otherwise idle
+power16,73af718 (flow16 ECO DEF),power,,,,,,58118,,signoff --only power on the ECO DEF of a rebuilt flow17 (final DEF MD5 5268cdca): 148.614 mW as full8; base of make power-delta
+power17,73af718 (flow17),power,,,,,,58118,,signoff --only power on flow17 rebuilt from an empty build folder: 149.167 mW as full10; make power-delta puts 10.4 uW outside the spare line (5.8 on sinks of spare leaves; 5.7 switching on nets near the new wires)

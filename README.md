@@ -71,10 +71,13 @@ CI time measured on a fresh clone, and release 1.2 with its notes.
 Open, none of it a failing check:
 
 - Workload power misses its 1.2 bar by 0.011 mW (0.007%). The spare line carries the
-  spares' own cells and the rise of their leaf drivers (0.542 mW); the flops on those
-  leaves draw 0.006 mW more under the slower clock edge, and 0.005 mW is spread over
-  logic, repair buffers and macros, whose nets include 267 rerouted neighbours. No further
-  attempt was made (runs/pd_9_spares.rst, Power).
+  spares' own cells and the rise of their leaf drivers (0.542 mW). Runs power16 and power17
+  (power only, flow16 and flow17, `make power-delta`) put the other 10.4 uW on the slower
+  clock edge at the other 2,874 clock pins of the spare leaf nets (5.8 uW) and on switching
+  of nets whose capacitance the spares' new wires raised by coupling or rerouting
+  (5.7 uW, 85.7 fF on 21,499 nets). Both come from the load and wire that the spares add,
+  so no placement of them takes the rise to zero; no second layout was built for it
+  (runs/pd_9_spares.rst, Power).
 - The latest core_clk sink (376.6 ps, 3.4 ps under the cap) and the worst hold (+6.7 ps)
   are traced to the 1.1 clock change and the 9 ps repair margin. A fix (one tree buffer
   sized up, four hold cells, one dead tree buffer removed) was tried on a copy of flow16
@@ -150,6 +153,7 @@ build/handoff, and `make handoff-commit` copies the text views into handoff/, wh
 every whole run compares with the views just built (doc/integration.rst). `make
 power-split POWER_RUN=build/signoff/NAME` splits a whole run's workload power by kind of
 cell, and with `POWER_BASE=build/signoff/full8` (a run without spares) puts the spares'
-leaf load into their line, `make hold-margin` measures the hold repair margin on a layout and a sign-off run,
+leaf load into their line; `make power-delta POWER_RUN=... POWER_BASE=...` compares two runs
+cell by cell and by cause (runs/pd_9_spares.rst, Power). `make hold-margin` measures the hold repair margin on a layout and a sign-off run,
 and `make scan-hold-split` and `make clock-group-arrivals` split the hold padding by cause
 (runs/pd_8_gram_copies.rst).
