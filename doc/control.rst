@@ -213,22 +213,22 @@ to bist_done, against the limit of 12,000.
 Resets
 ------
 
-==========  =============================  =========================================================
-unit        reset                          notes
-==========  =============================  =========================================================
-reset_sync  core_rst_n, asynchronous       two flops set asynchronously, released on core_clk; in
-                                           test_mode core_rst_n also clears them while high, so the
-                                           reset follows the pin both ways
-search_ctrl core reset, synchronous        the noise pipeline has no reset and settles in 6 cycles
-mbist       core reset, synchronous        a run in progress stops; the pass bits clear
-report_buf  core reset, synchronous        the core-side enable of the clock mux; the AHB side has none
-ahb_regs    ahb_rst_n, synchronous         used directly, no release synchronizer, so a transfer is
-                                           taken in the first cycle after release; cfg_data, the
-                                           synchronizers and read_word have no reset
-tap_ctrl    trst_n, asynchronous           state, instruction, BIST request, tdo and tdo_en;
-                                           Test-Logic-Reset also clears the BIST request; the BIST
-                                           status synchronizers reset from a flop that trst_n sets
-==========  =============================  =========================================================
+===========  =============================  =========================================================
+unit         reset                          notes
+===========  =============================  =========================================================
+reset_sync   core_rst_n, asynchronous       two flops set asynchronously, released on core_clk; in
+                                            test_mode core_rst_n also clears them while high, so the
+                                            reset follows the pin both ways
+search_ctrl  core reset, synchronous        the noise pipeline has no reset and settles in 6 cycles
+mbist        core reset, synchronous        a run in progress stops; the pass bits clear
+report_buf   core reset, synchronous        the core-side enable of the clock mux; the AHB side has none
+ahb_regs     ahb_rst_n, synchronous         used directly, no release synchronizer, so a transfer is
+                                            taken in the first cycle after release; cfg_data, the
+                                            synchronizers and read_word have no reset
+tap_ctrl     trst_n, asynchronous           state, instruction, BIST request, tdo and tdo_en;
+                                            Test-Logic-Reset also clears the BIST request; the BIST
+                                            status synchronizers reset from a flop that trst_n sets
+===========  =============================  =========================================================
 
 In function mode core_rst_n reaches only the asynchronous inputs of the two
 synchronizer flops, and the reset tree hangs on stage2 alone. With a bypass

@@ -36,15 +36,15 @@ size, two banks got a BUFx4 with a 64 ps slew at the pin and stayed over the
 cap (layout-5). With a BUFx12f, the tree's largest buffer, at every macro
 pin, the macros arrive with their registers (layout-7).
 
-======  ======  =============  =============  ===========
-layout  mode    slow (ps)      typical (ps)   fast (ps)
-======  ======  =============  =============  ===========
-0       func    288 to 403     not run        not run
-5       func    319 to 388     242 to 289     196 to 233
-5       capture 319 to 388     242 to 289     196 to 233
-7       func    320 to 367     242 to 276     196 to 226
-7       capture 320 to 367     242 to 276     196 to 226
-======  ======  =============  =============  ===========
+======  =======  =============  =============  ===========
+layout  mode     slow (ps)      typical (ps)   fast (ps)
+======  =======  =============  =============  ===========
+0       func     288 to 403     not run        not run
+5       func     319 to 388     242 to 289     196 to 233
+5       capture  319 to 388     242 to 289     196 to 233
+7       func     320 to 367     242 to 276     196 to 226
+7       capture  320 to 367     242 to 276     196 to 226
+======  =======  =============  =============  ===========
 
 The worst sink at the slow corner is still a bank's clock pin (bank 17),
 13 ps under the cap. The register clock pins lie between 320 and about
