@@ -48,3 +48,4 @@ release3,f8afdee,signoff,28.0,0.0,6.7,,0,58118,120460,release 1.2 run on a fresh
 ci13,be97228,ci,,,,,,,,make ci through .ci/run on a fresh clone with an empty build folder and HOME: passed in 3102 s; constraint and SDC audit 2456 s; machine otherwise idle
 power16,73af718 (flow16 ECO DEF),power,,,,,,58118,,signoff --only power on the ECO DEF of a rebuilt flow17 (final DEF MD5 5268cdca): 148.614 mW as full8; base of make power-delta
 power17,73af718 (flow17),power,,,,,,58118,,signoff --only power on flow17 rebuilt from an empty build folder: 149.167 mW as full10; make power-delta puts 10.4 uW outside the spare line (5.8 on sinks of spare leaves; 5.7 switching on nets near the new wires)
+ci14,9f97612,ci,,,,,,,,make ci through .ci/run on a fresh clone with an empty build folder and HOME: passed in 3380 s; constraint and SDC audit 2620 s; power-delta-bad passed

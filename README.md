@@ -89,8 +89,8 @@ Open, none of it a failing check:
 - 321 of the 369 spare clock pins sit on leaves behind a functional clock gate, as most
   flops do; a fix that needs a free-running clock moves the pin in metal. The worst clock
   slew at TT is now 41.1 ps at a spare flop (24.5 ps in 1.1, limit 60 ps).
-- CI takes 51.7 minutes on a fresh clone (run ci13), above its aim of 30, most of it in
-  the sign-off command's constraint audit of the routed layout.
+- CI takes 51.7 to 56.3 minutes on a fresh clone (runs ci13 and ci14), above its aim of
+  30, most of it in the sign-off command's constraint audit of the routed layout.
 
 Release 1.1 and 1.0 stay buildable from their commits: `git checkout 792c37a` (1.1) or
 `git checkout 8b74a21` (1.0), then `make signoff NUM_CORES=8 SIGNOFF_ARGS="--release -j
@@ -136,7 +136,8 @@ fails on anything that signoff/pending does not list. `make ci` passed through .
 on a fresh clone of commit be97228 (release 1.2 with its records) with an empty build
 folder and an empty HOME in 3,102 s (51.7 minutes, run ci13), 2,456 s of it in the
 sign-off command's constraint and SDC audit of the routed layout; no other run shared the
-machine. At commit ee7f037 (release 1.1) it took 3,887 s (run ci12) while other runs shared
+machine. At commit 9f97612 (with the power comparison) it passed in 3,380 s (56.3 minutes,
+run ci14), 2,620 s of it in that audit, with only short scripts beside it. At commit ee7f037 (release 1.1) it took 3,887 s (run ci12) while other runs shared
 the machine, and earlier clean-clone runs took 52.6 and 62 minutes.
 
 `make signoff` builds the final layout and the hand-off views, runs the whole
