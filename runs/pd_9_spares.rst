@@ -162,11 +162,12 @@ spare clock pins add 68 fF of wire and their pin load, of which each clock gate'
 their 85.7 fF is on 21,232 nets whose wires are unchanged, that is coupling to the spares'
 new tie and clock wires, and 13.2 fF on the 267 neighbours that the router took up again.
 Neither can be taken to zero while spares load the leaf nets and add wires beside the
-existing ones: another choice of leaves (clock gates on lightly used leaves, fewer pins on
-one net) could cut the first part, not the second, and would still miss. No second or third
-layout was built for it; the miss stays listed at its one figure, 0.011 mW on flow17. The
-tree buffer that drives nothing (8.9 uW, below) would cover it, but it sits in the closure
-that this release keeps.
+existing ones. Another choice of leaves (clock gates on lightly used leaves, fewer pins on
+one net) could cut the first part; the second comes from the new tie and clock wires that
+every group needs, so by these figures such a layout would still miss. That is reasoned
+from the two runs, not built: no second or third layout was made for the miss, which stays
+listed at its one figure, 0.011 mW on flow17. The tree buffer that drives nothing (8.9 uW,
+below) would cover it, but it sits in the closure that this release keeps.
 
 The latest core_clk sink and the worst hold of 1.1
 --------------------------------------------------
