@@ -150,6 +150,19 @@ power-split-bad:
 	grep -q 'FAIL: 1 leaf drivers are not in .*instances.tsv, such as clkbuf_leaf_9_core_clk' build/power_split_bad.txt
 	echo "power_split.py fails as it must on all three bad inputs"
 
+# The same run's power further split: the clock tree above and below the clock gates with
+# each gate's open share in the workload, flops by cell, repair buffers by cause, internal,
+# switching and leakage power, each VT, and the largest cells and nets.
+# power-classes-bad runs the hand-worked case and two bad inputs (tests/cases/power_classes).
+.PHONY: power-classes power-classes-bad
+power-classes:
+	mkdir -p $(CHECK_DIR)
+	status=0; python3 scripts/power_classes.py $(POWER_RUN) --tsv $(CHECK_DIR)/power_classes_$(POWER_NAME).tsv \
+	  > $(CHECK_DIR)/power_classes_$(POWER_NAME).txt || status=1; cat $(CHECK_DIR)/power_classes_$(POWER_NAME).txt; exit $$status
+
+power-classes-bad:
+	scripts/power_classes_test.sh
+
 # The rise of a run's workload power over POWER_BASE (the layout before the spare stage), cell by
 # cell, by cause: the spares, their leaf drivers, the other sinks of those leaf nets, and every
 # other cell by class, and the nets whose capacitance changed. power-delta-bad feeds it a base that lacks a cell and a base that holds a
@@ -304,7 +317,7 @@ ci: views
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test function-signoff xcheck xcheck-bad hold-split-bad power-split-bad hold-margin-bad power-delta-bad
+	$(MAKE) --no-print-directory -j1 model-test function-signoff xcheck xcheck-bad hold-split-bad power-split-bad hold-margin-bad power-delta-bad power-classes-bad
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 final
