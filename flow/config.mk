@@ -34,7 +34,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
+# Timing-driven placement keeps no buffers of its own. Kept from its first pass, at an overflow
+# of 0.34 when wires are still long, they came to 7,849 cells and 7.6 mW in release 1.2
+# (runs/pd_10_power.rst); the repairs after placement and after the tree buffer what timing
+# still needs on settled wires.
 export PLACE_DENSITY_LB_ADDON = 0.10
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 
 # CLOCK TREE
@@ -51,6 +56,9 @@ export HOLD_SLACK_MARGIN = 9
 # ROUTING
 # Hold repair before global routing may use the kit's hold cells (flow/hold_cells.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_cells.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/power_recovery.tcl
+export POWER_RECOVERY_MARGIN ?= 25
+export POWER_RECOVERY_XOR ?= 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

@@ -355,6 +355,173 @@ proc clock_mux_enable_forward {} {
     [$old getName] [$best getName] $best_arrival]
 }
 
+# TREE NETS AFTER THE MOVES
+# The three moves above load nets that the tree builder balanced without them: a broadcast gate
+# or the enable flop hangs its clock pin and wire on a net of the upper tree, and a macro
+# buffer its input. In release 1.2 this put the latest core_clk sink 17 ps later, all of it
+# entered above clknet_leaf_23 (runs/pd_9_spares.rst). The late arrival at every load that
+# each tree net had before the moves is kept, and after them each net that took new loads
+# gets the smallest driver, among ::clock_rebalance_masters and no smaller than its own, that
+# brings its old loads back within ::clock_rebalance_tolerance. Nets are taken in order of
+# arrival, so that a parent is mended before its children are timed.
+set ::clock_rebalance_masters {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set ::clock_rebalance_tolerance 1.0   ;# ps
+set ::clock_unfound_pins 0
+
+proc clock_tree_buffer {inst} {
+  return [expr {[regexp {^clkbuf_} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+proc sink_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc mean_late_arrival {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set pin [sink_pin $iterm]
+    if {[llength $pin] != 1} {
+      incr ::clock_unfound_pins
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count == 0 ? "" : $sum / $count}]
+}
+
+proc record_tree_loads {} {
+  estimate_parasitics -placement
+  array unset ::tree_loads
+  array unset ::tree_arrival
+  foreach inst [[clock_block] getInsts] {
+    if {![clock_tree_buffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    set ::tree_loads([$net getName]) $loads
+    set ::tree_arrival([$net getName]) [mean_late_arrival [kept_loads [$net getName] $net]]
+  }
+}
+
+# Buffers that the moves left without a load go, with any parent that then drives nothing.
+proc remove_unloaded_tree_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[clock_block] getInsts] {
+      if {![clock_tree_buffer $inst]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "Clock: $removed tree buffers without a load removed"
+}
+
+# Loads are kept by name, since a removed buffer takes its pins with it.
+proc kept_loads {name net} {
+  set kept {}
+  foreach load $::tree_loads($name) {
+    set inst [[clock_block] findInst [lindex $load 0]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [lindex $load 1]]
+    if {$iterm ne "NULL" && [$iterm getNet] eq $net} {
+      lappend kept $iterm
+    }
+  }
+  return $kept
+}
+
+proc rebalance_tree_nets {} {
+  estimate_parasitics -placement
+  set changed {}
+  foreach name [array names ::tree_loads] {
+    set net [[clock_block] findNet $name]
+    if {$net eq "NULL" || $::tree_arrival($name) eq ""} {
+      continue
+    }
+    set now 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr now
+      }
+    }
+    if {$now > [llength [kept_loads $name $net]]} {
+      set driver [net_driver $net]
+      lappend changed [list $name [get_property [sink_pin $driver] arrival_max_rise]]
+    }
+  }
+  set resized 0
+  foreach entry [lsort -real -index 1 $changed] {
+    set name [lindex $entry 0]
+    set net [[clock_block] findNet $name]
+    set kept [kept_loads $name $net]
+    set driver [[net_driver $net] getInst]
+    set start_master [[$driver getMaster] getName]
+    set start_arrival [mean_late_arrival $kept]
+    set target [expr {$::tree_arrival($name) + $::clock_rebalance_tolerance}]
+    set best_master $start_master
+    set best_arrival $start_arrival
+    set index [lsearch $::clock_rebalance_masters $start_master]
+    if {$start_arrival > $target && $index >= 0} {
+      foreach master [lrange $::clock_rebalance_masters [expr {$index + 1}] end] {
+        $driver swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set arrival [mean_late_arrival $kept]
+        if {$arrival < $best_arrival} {
+          set best_master $master
+          set best_arrival $arrival
+        }
+        if {$arrival <= $target} {
+          break
+        }
+      }
+      $driver swapMaster [[ord::get_db] findMaster $best_master]
+      estimate_parasitics -placement
+      if {$best_master ne $start_master} {
+        incr resized
+      }
+    }
+    puts [format "Clock: %s from %s, old loads %.1f ps before the moves, %.1f after, %.1f as %s" \
+      $name [$driver getName] $::tree_arrival($name) $start_arrival [mean_late_arrival $kept] $best_master]
+  }
+  puts "Clock: [llength $changed] tree nets took new loads, $resized drivers sized up, $::clock_unfound_pins load pins not found in timing"
+}
+
+# The broadcast groups' lead and floor, read again once the tree is mended.
+proc report_broadcast_groups {} {
+  estimate_parasitics -placement
+  for {set n 0} {$n < 24} {incr n} {
+    set shadow [mean_arrival $::gram_shadow_flops($n)]
+    set flops [mean_arrival $::gram_broadcast_flops($n)]
+    set state [expr {$shadow - $flops >= $::clock_forward_lead ? "leads" : "short of the lead"}]
+    if {$flops < $::clock_forward_floor} {
+      set state "under the floor"
+    }
+    puts [format "Clock: broadcast group %d flops at %.1f ps, shadow flops at %.1f ps, %s" $n $flops $shadow $state]
+  }
+}
+
 # STEP
 # The flow sources this file before clock tree synthesis and again after it.
 if {![info exists ::clock_tree_prepared]} {
@@ -365,9 +532,13 @@ if {![info exists ::clock_tree_prepared]} {
   move_clock_root core_clk
 } else {
   # AFTER THE TREE
+  record_tree_loads
   hang_macro_clock_pins
   bring_gates_forward
   clock_mux_enable_forward
+  remove_unloaded_tree_buffers
+  rebalance_tree_nets
+  report_broadcast_groups
   set ::scan_procedures_only 1
   source [file join [file dirname $::env(POST_CTS_TCL)] scan.tcl]
   order_chains_by_leaf

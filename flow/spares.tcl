@@ -92,11 +92,53 @@ proc leaf_hold_slack {net} {
   return $worst
 }
 
+# FREE-RUNNING LEAVES
+# A metal fix that needs a clock that never stops should not have to move a spare's clock pin,
+# so a leaf with no clock gate above it is taken where one of its sinks lies within 10 um;
+# else the nearest leaf, gated or not. At 16 to 20 um the clock wire made a spare flop the
+# latest core_clk sink, up to 26 ps after the tree's own latest at the slow corner.
+set ungated_reach 10.0
+set leaf_gated [dict create]
+
+proc leaf_is_gated {net} {
+  set name [$net getName]
+  if {[dict exists $::leaf_gated $name]} {
+    return [dict get $::leaf_gated $name]
+  }
+  set gated 0
+  set current $net
+  for {set level 0} {$level < 24} {incr level} {
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set current [$input getNet]
+  }
+  dict set ::leaf_gated $name $gated
+  return $gated
+}
+
 proc nearest_leaf {x y} {
   set best ""
+  set best_free ""
   set bx [expr {int($x / $::dbu / 10)}]
   set by [expr {int($y / $::dbu / 10)}]
-  for {set ring 0} {$ring <= 6 && $best eq ""} {incr ring} {
+  set free_reach [expr {$::ungated_reach * $::dbu}]
+  for {set ring 0} {$ring <= 6 && ($best eq "" || ($best_free eq "" && $ring <= 3))} {incr ring} {
     for {set i [expr {$bx - $ring - 1}]} {$i <= $bx + $ring + 1} {incr i} {
       for {set j [expr {$by - $ring - 1}]} {$j <= $by + $ring + 1} {incr j} {
         if {![dict exists $::buckets $i,$j]} {
@@ -105,14 +147,20 @@ proc nearest_leaf {x y} {
         foreach sink [dict get $::buckets $i,$j] {
           lassign $sink sx sy net
           set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-          if {($best eq "" || $distance < [lindex $best 0]) && [leaf_hold_slack $net] >= $::hold_floor} {
+          if {[leaf_hold_slack $net] < $::hold_floor} {
+            continue
+          }
+          if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $net]
+          }
+          if {$distance <= $free_reach && ![leaf_is_gated $net] && ($best_free eq "" || $distance < [lindex $best_free 0])} {
+            set best_free [list $distance $net]
           }
         }
       }
     }
   }
-  return $best
+  return [expr {$best_free ne "" ? $best_free : $best}]
 }
 
 # PLAN
@@ -159,6 +207,7 @@ set ties {
 }
 set touched [dict create]
 set leaf_loads [dict create]
+set gated_pins 0
 foreach entry $spares {
   lassign $entry name master_name
   if {![regexp {^(spare_\d+)_} $name -> group]} {
@@ -194,10 +243,13 @@ foreach entry $spares {
     $clock_pin connect $net
     dict set touched [$net getName] 1
     dict incr leaf_loads [$net getName]
+    if {[leaf_is_gated $net]} {
+      incr gated_pins
+    }
     puts [format "Spares: %s/CLK on %s, %.1f um from its nearest sink" $name [$net getName] [expr {$distance / double($dbu)}]]
   }
 }
-puts "Spares: [dict size $leaf_loads] core_clk leaf nets take spare clock pins, at most [tcl::mathfunc::max {*}[dict values $leaf_loads]] on one"
+puts "Spares: [dict size $leaf_loads] core_clk leaf nets take spare clock pins, at most [tcl::mathfunc::max {*}[dict values $leaf_loads]] on one, $gated_pins pins behind a clock gate"
 
 # ROUTE
 # Only the tie nets and the leaf nets that gained a spare are routed again.
