@@ -38,10 +38,17 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 # LAYOUT
 # ORFS with laypnr in place of openroad. -o keeps ORFS from synthesizing again.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# laypnr's tree builder aims the leaves at a slew of its own (LPN-0154 in the tree log: 32.6 ps
+# at the slow corner) unless -max_slew gives one. 55 ps at the slow corner gives about 40 ps at
+# the typical one, where sign-off's limit is 60 ps, with fewer and smaller buffers
+# (runs/pd_10_power.rst). CTS_MAX_SLEW empty keeps the builder's aim.
+CTS_MAX_SLEW ?= 55
+FLOW_CTS_ARGS = $(if $(CTS_MAX_SLEW),CTS_ARGS="-sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_slew $(CTS_MAX_SLEW)")
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_CTS_ARGS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # A changed script restarts the flow at the first stage that reads it.
@@ -56,9 +63,18 @@ $(FLOW_INPUTS)/place: $(PROJECT_DIR)/flow/scan.tcl
 	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@
 
-$(FLOW_INPUTS)/cts: $(wildcard $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/scan.tcl $(PROJECT_DIR)/flow/hold_cells.tcl)
+# The tree's settings are kept in a file that is written only when they change.
+CTS_SETTINGS = $(FLOW_INPUTS)/cts_settings
+$(shell mkdir -p $(FLOW_INPUTS) && echo '$(FLOW_CTS_ARGS)' | cmp -s - $(CTS_SETTINGS) || echo '$(FLOW_CTS_ARGS)' > $(CTS_SETTINGS))
+
+$(FLOW_INPUTS)/cts: $(CTS_SETTINGS) $(wildcard $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/scan.tcl $(PROJECT_DIR)/flow/hold_cells.tcl)
 	mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
+	touch $@
+
+$(FLOW_INPUTS)/global_route: $(wildcard $(PROJECT_DIR)/flow/power_recovery.tcl)
+	mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@
 
 $(FLOW_INPUTS)/route: $(wildcard $(PROJECT_DIR)/flow/route.tcl)
@@ -79,7 +95,7 @@ flow-place: flow-floorplan $(FLOW_INPUTS)/place
 flow-cts: flow-place $(FLOW_INPUTS)/cts
 	$(ORFS) cts
 
-flow-route: flow-cts $(FLOW_INPUTS)/route
+flow-route: flow-cts $(FLOW_INPUTS)/global_route $(FLOW_INPUTS)/route
 	$(ORFS) route
 
 flow-final: flow-route
@@ -163,20 +179,29 @@ $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.spef: $(ECO_ODB)
 # tree and routes only those nets. Its result is the final layout, and 7_eco.def stays as the
 # start of sign-off's frozen check.
 SPARE_DIR = $(FLOW_BUILD)/spares
-SPARE_PLAN_REACH ?= 19
+# The planning reach is the largest of SPARE_PLAN_REACHES (um) whose placed groups keep every
+# register and gate within the 20 um spare reach of each kind, so the count follows placement.
+SPARE_PLAN_REACHES ?= 19 18 17 16 15
 SPARE_HOLD_FLOOR ?= 15
 $(FINAL_ODB): $(ECO_ODB) $(ECO_DIR)/7_eco.def $(PROJECT_DIR)/flow/spares.tcl $(PROJECT_DIR)/scripts/spares.py
 	rm -rf $(SPARE_DIR)
 	mkdir -p $(SPARE_DIR) $(FINAL_DIR)
 	rm -f $(FINAL_DIR)/6_final.*
-	python3 $(PROJECT_DIR)/scripts/spares.py plan $(ECO_DIR)/7_eco.def $(SPARE_DIR)/plan.tsv --plan-reach $(SPARE_PLAN_REACH)
-	cd $(PROJECT_DIR) && SPARE_INPUT=$(ECO_ODB) SPARE_INPUT_SPEF=$(ECO_DIR)/7_eco.spef SPARE_SDC=$(PROJECT_DIR)/sdc/flow.sdc \
-	  SPARE_PLAN=$(SPARE_DIR)/plan.tsv SPARE_DIR=$(SPARE_DIR) SPARE_OUTPUT=$(SPARE_DIR)/8_spares SPARE_HOLD_FLOOR=$(SPARE_HOLD_FLOOR) \
-	  laypnr -exit -threads $(NUM_CORES) flow/spares.tcl > $(SPARE_DIR)/spares.log 2>&1 \
-	  || { tail -20 $(SPARE_DIR)/spares.log; exit 1; }
-	grep "^Spares: [^s]" $(SPARE_DIR)/spares.log
-	python3 $(PROJECT_DIR)/scripts/spares.py report $(SPARE_DIR)/8_spares.def --table $(SPARE_DIR)/groups.tsv \
-	  > $(SPARE_DIR)/report.txt || { cat $(SPARE_DIR)/report.txt; exit 1; }
+	cd $(PROJECT_DIR) && for reach in $(SPARE_PLAN_REACHES); do \
+	  python3 $(PROJECT_DIR)/scripts/spares.py plan $(ECO_DIR)/7_eco.def $(SPARE_DIR)/plan.tsv --plan-reach $$reach || exit 1; \
+	  SPARE_INPUT=$(ECO_ODB) SPARE_INPUT_SPEF=$(ECO_DIR)/7_eco.spef SPARE_SDC=$(PROJECT_DIR)/sdc/flow.sdc \
+	    SPARE_PLAN=$(SPARE_DIR)/plan.tsv SPARE_DIR=$(SPARE_DIR) SPARE_OUTPUT=$(SPARE_DIR)/8_spares SPARE_HOLD_FLOOR=$(SPARE_HOLD_FLOOR) \
+	    laypnr -exit -threads $(NUM_CORES) flow/spares.tcl > $(SPARE_DIR)/spares.log 2>&1 \
+	    || { tail -20 $(SPARE_DIR)/spares.log; exit 1; }; \
+	  grep "^Spares: [^s]" $(SPARE_DIR)/spares.log; \
+	  if python3 $(PROJECT_DIR)/scripts/spares.py report $(SPARE_DIR)/8_spares.def --table $(SPARE_DIR)/groups.tsv \
+	      > $(SPARE_DIR)/report.txt; then \
+	    echo "Spares: planning reach $$reach um" | tee $(SPARE_DIR)/reach.txt; break; \
+	  fi; \
+	  cat $(SPARE_DIR)/report.txt; \
+	  echo "Spares: planning reach $$reach um misses the spare reach"; \
+	done; \
+	test -f $(SPARE_DIR)/reach.txt || { echo "Spares: no planning reach of $(SPARE_PLAN_REACHES) meets the spare reach"; exit 1; }
 	cat $(SPARE_DIR)/report.txt
 	python3 $(PROJECT_DIR)/scripts/spares.py leaves $(SPARE_DIR)/8_spares.def $(ECO_DIR)/7_eco.spef $(SPARE_DIR)/8_spares.spef \
 	  $(SPARE_DIR)/leaves.tsv
