@@ -37,7 +37,7 @@ VT_SUFFIX = re.compile(r"^(.*)_ASAP7_75t_(L|SL|R)$")
 
 # Prefixes of the cells that repair and the port stage insert, in the order that they are tried.
 CAUSES = [
-    ("rebuffer", r"rebuffer\d", "kept by timing-driven global placement (its pass at overflow 0.34)"),
+    ("rebuffer", r"rebuffer\d", "setup buffering by timed placement and repair"),
     ("split", r"split\d", "design-rule repair, fanout"),
     ("wire", r"wire\d", "design-rule repair, wire length"),
     ("max_cap", r"max_cap\d", "design-rule repair, capacitance"),
