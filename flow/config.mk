@@ -48,10 +48,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-# Measured on release 1.0's layout (make hold-margin, runs/pd_8_gram_copies.rst): routed less
-# global-route hold slack at FF has a 0.1% tail of -3.7 ps at the ends under 16 ps, and the
-# ECO keeps 5 ps, so 8.7 ps, rounded up.
-export HOLD_SLACK_MARGIN = 9
+# Measured on release 1.3's first layout (make hold-margin against its sign-off timing run,
+# runs/pd_10_power.rst): routed less global-route hold slack at FF has a 0.1% tail of -4.8 ps
+# at the ends under 16 ps, and the ECO keeps 5 ps, so 9.8 ps, rounded up.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 # Hold repair before global routing may use the kit's hold cells (flow/hold_cells.tcl).

@@ -100,6 +100,11 @@ proc leaf_hold_slack {net} {
 set ungated_reach 10.0
 set leaf_gated [dict create]
 
+# A leaf takes at most four spare clock pins. With leaves aimed at 55 ps at the slow corner,
+# one leaf that took twelve reached 60.5 ps at the typical corner, sign-off's limit.
+set leaf_spare_pins 4
+set leaf_loads [dict create]
+
 proc leaf_is_gated {net} {
   set name [$net getName]
   if {[dict exists $::leaf_gated $name]} {
@@ -147,7 +152,8 @@ proc nearest_leaf {x y} {
         foreach sink [dict get $::buckets $i,$j] {
           lassign $sink sx sy net
           set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-          if {[leaf_hold_slack $net] < $::hold_floor} {
+          if {[leaf_hold_slack $net] < $::hold_floor || [dict exists $::leaf_loads [$net getName]]
+              && [dict get $::leaf_loads [$net getName]] >= $::leaf_spare_pins} {
             continue
           }
           if {$best eq "" || $distance < [lindex $best 0]} {
@@ -206,7 +212,6 @@ set ties {
   NOR2x1 {A lo B lo} BUFx2 {A hi} INVx1 {A hi} INVx2 {A lo}
 }
 set touched [dict create]
-set leaf_loads [dict create]
 set gated_pins 0
 foreach entry $spares {
   lassign $entry name master_name
