@@ -147,7 +147,9 @@ ECO_SDCS = sdc/flow.sdc sdc/shift.sdc sdc/bist.sdc
 # The port rounds come last and read the constraints without input drivers: an input whose
 # paths miss hold at a minimum input delay of 0 gets buffers after its port buffer.
 ECO_PORT_SDCS = sdc/flow.sdc sdc/shift.sdc
-ECO_SETUP_MARGIN ?= 0
+# The setup round aims 20 ps past zero: the power recovery leaves many paths near its 25 ps on
+# global routes, and the first 1.3 layout ended at +13.1 ps in sign-off against +15 asked.
+ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_OPTIONS = -few_cells
 ECO_HOLD_OPTIONS = -hold_missed_only -hold_beyond 10
