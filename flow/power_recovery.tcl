@@ -9,6 +9,7 @@
 # back to its old master.
 set recovery_margin $::env(POWER_RECOVERY_MARGIN)
 set recovery_guard 5.0   ;# ps over the margin that a candidate must have before its move
+set ::recovery_slew_limit 200.0   ;# ps at the cell's outputs, against the library's 320
 set recovery_batch 800
 set ::recovery_xor [expr {[info exists ::env(POWER_RECOVERY_XOR)] && $::env(POWER_RECOVERY_XOR)}]
 
@@ -20,6 +21,24 @@ proc recovery_twin {master} {
     return ${stem}_ASAP7_75t_L
   }
   return ""
+}
+
+# A moved cell also goes back where its output edge is slower than ::recovery_slew_limit:
+# without this, five flop inputs behind XOR2xp5 and LVT drivers on long wires came to 409 ps
+# at SS in sign-off, over the library's 320 ps.
+proc cell_output_slew {cell} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc move_holds {cell floor} {
+  return [expr {[cell_setup_slack $cell] >= $floor && [cell_output_slew $cell] <= $::recovery_slew_limit}]
 }
 
 proc cell_setup_slack {cell} {
@@ -71,7 +90,7 @@ for {set first 0} {$first < [llength $candidates]} {incr first $recovery_batch} 
   set undone 0
   foreach entry $moved {
     lassign $entry cell master twin
-    if {[cell_setup_slack $cell] < $floor} {
+    if {![move_holds $cell $floor]} {
       replace_cell $cell $master
       incr undone
     } else {
@@ -93,7 +112,7 @@ for {set round 0} {$round < 4} {incr round} {
   set undone 0
   foreach entry $moved {
     lassign $entry cell master twin
-    if {[cell_setup_slack $cell] < $floor} {
+    if {![move_holds $cell $floor]} {
       replace_cell $cell $master
       incr undone
     } else {
@@ -110,6 +129,27 @@ if {$::recovery_xor} {
   detailed_placement
 }
 global_route -end_incremental
+
+# Once the moved cells' nets have routes of their own, each move is checked once more.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set kept {}
+set undone 0
+foreach entry $moved {
+  lassign $entry cell master twin
+  if {![move_holds $cell $floor]} {
+    replace_cell $cell $master
+    incr undone
+  } else {
+    lappend kept $entry
+  }
+}
+set moved $kept
+if {$::recovery_xor} {
+  detailed_placement
+}
+global_route -end_incremental
+puts "Power recovery: $undone moves undone on the new routes"
 
 estimate_parasitics -global_routing
 set xor_moves [llength [lsearch -all -index 2 $moved *xp5_*]]
