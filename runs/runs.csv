@@ -49,3 +49,14 @@ ci13,be97228,ci,,,,,,,,make ci through .ci/run on a fresh clone with an empty bu
 power16,73af718 (flow16 ECO DEF),power,,,,,,58118,,signoff --only power on the ECO DEF of a rebuilt flow17 (final DEF MD5 5268cdca): 148.614 mW as full8; base of make power-delta
 power17,73af718 (flow17),power,,,,,,58118,,signoff --only power on flow17 rebuilt from an empty build folder: 149.167 mW as full10; make power-delta puts 10.4 uW outside the spare line (5.8 on sinks of spare leaves; 5.7 switching on nets near the new wires)
 ci14,9f97612,ci,,,,,,,,make ci through .ci/run on a fresh clone with an empty build folder and HOME: passed in 3380 s; constraint and SDC audit 2620 s; power-delta-bad passed
+v1,867d0bf + trial settings,spares,12.5,,4.9,,0,58118,133898,1.3 trial: placement keeps no timing buffers (GPL_KEEP_OVERFLOW 0); tree nets loaded by the moves after the tree sized back; flow timing; latest core_clk sink 403.0 ps at SS with spares (377.1 before them); power p13_v1 147.539 mW
+v2,867d0bf + trial settings,spares,15.2,,5.5,,0,58118,133919,1.3 trial: v1 with leaves aimed at 45 ps at SS; tree skew 24.5 ps at the tree stage; latest sink 364.4 ps with spares; power p13_v2 147.359 mW
+v3,867d0bf + trial settings,spares,10.5,,7.3,,0,58118,134279,1.3 trial: v2 with set_opt_config -spend_slack 1 from global placement; power p13_v3 148.288 mW; dropped
+v5,867d0bf + trial settings,spares,10.3,,5.1,,0,58118,134855,1.3 trial: v2 with leaves aimed at 55 ps; free-running spare leaf within 10 um; latest sink 359.4 ps; power p13_v5 146.343 mW; clocks check 63.5 ps at TT on spare pins of one leaf (c13_v5)
+v8,4ef29cd (XOR off),spares,9.2,,5.4,,0,58118,134856,1.3 trial: v5 with SLVT to LVT on global routes where 25 ps of setup stays (6756 cells); power p13_v8 145.562 mW
+v7,4ef29cd,spares,12.7,,5.4,,0,58118,134844,1.3 trial: v8 with XOR2/XNOR2 to xp5 too (6209 LVT and 7461 xp5 moves); power p13_v7 143.896 mW; sign-off t13_v7: setup +13.1 ps at SS and 60.4 ps clock slew at TT on spare pins (fail); make hold-margin gave 9.8 ps
+flow18,3360683,spares,20.1,0.0,5.4,,0,58118,134966,release 1.3 layout: v7 with hold margin 10 ps; ECO setup margin 20 ps (flow +3.2 to +20.1 ps); at most four spare pins a leaf; 131 spare groups at an 18 um planning reach; insertion 248.2 to 358.0 ps at SS; 2977 hold cells; LEF unchanged
+p13_main,3360683 (flow18),power,,,,,,58118,,signoff --only power on flow18: 144.294 mW (1.2 149.167); every class at or below 1.2's plus 0.1 mW
+full11,5229070 (flow18),signoff,20.2,0.0,8.4,,0,58118,134966,whole run with --record on flow18: SIGNOFF FAIL 29 passed; electrical failed (5 flop inputs at up to 409 ps slew at SS behind XOR2xp5 on stale routes); power 144.294 mW; IR 1.49% VDD 1.21% VSS; clock slew 46.0 ps at TT; frozen 2227 added 0 moved; project-checks stopped
+flow19,971717e,spares,20.5,0.0,5.0,,0,58118,134965,release 1.3 layout: flow18 rebuilt from global route with the recovery's 200 ps output slew check (14 moves undone on the new routes; 6342 LVT and 7609 xp5 moves); no input over 250 ps at SS in the flow's extraction; insertion 247.0 to 357.4 ps; 2977 hold cells; 131 spare groups
+full12,2ba4826 (flow19),signoff,20.1,0.0,7.8,,0,58118,134965,whole run with --record on flow19: SIGNOFF PASS 30 pass; power 144.315 mW; IR 1.49% VDD 1.21% VSS; clock slew 47.9 ps at TT; frozen 2227 added 0 moved 0 resized 0 removed; 57 min; written to runs/signoff.csv
