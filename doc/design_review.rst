@@ -318,3 +318,63 @@ run that answers it.
        and the rise of their leaf drivers), and every other class is held to
        within 0.1 mW of 1.1's.
      - Power split of full8 and full10 side by side (runs/pd_9_spares.rst)
+
+Release 1.3 plan review
+-----------------------
+
+Findings on the plan of release 1.3 (power recovery with the clock tree rebuilt,
+runs/pd_10_power.rst), each with the run that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - action
+     - answered by
+   * - R13-1
+     - Balancing the tree after the broadcast gates move, or moving them before the tree,
+       undoes three deliberate offsets (gates ahead of their shadow flops, macro clock pins
+       on their own buffers, the read clock mux enable flop on an early net). With the
+       gates balanced, 1.0 took 5,062 hold buffers on the Gram copies, and the enable flop on
+       a balanced leaf gave the bist view 681.2 ps against 680 ps.
+     - high
+     - The three moves stay after the tree. The tree nets that they load get their drivers
+       sized back, up to BUFx24, until their old loads arrive within 1 ps of before, and tree
+       buffers left without a load are removed. The lead and floor test of each broadcast
+       group is reported again on the mended tree.
+     - flow19's tree log: 15 nets took loads, 7 drivers sized up, 1 buffer removed; 14 of
+       24 groups keep the lead, group 8 is 0.8 ps under the floor. Hold cells 2,977 and
+       hold in full12; hand-off views' minimum period (project-checks)
+   * - R13-2
+     - Keeping 1.2's bar of every other class within 0.1 mW of 1.1's lets the classes fall
+       by about 0.64 mW at most, so the best total is about 148.5 mW against 144.7 mW.
+     - high
+     - 1.2's two power bars are replaced by the 144.7 mW target and by each class at or
+       below its 1.2 figure plus 0.1 mW, or a written reason.
+     - Power split of full12 (flow19) beside power17 (runs/pd_10_power.rst); full12's
+       power figure
+   * - R13-3
+     - An own power estimate within 1% of sign-off's is 1.49 mW, a third of the saving
+       needed, and at placement it lacks the tree (15.5 mW).
+     - medium
+     - Savings count only from ``signoff run --only power`` on a routed layout. No own
+       estimate was built, so every idea was judged on power runs of routed trials.
+     - Power runs p13_v1 to p13_v8, p13_main and full12 in runs/runs.csv
+   * - R13-4
+     - A whole run with ``--record`` before ``make handoff-commit`` fails the rebuilt check,
+       since a new tree and placement change the Liberty, .ref, SDC and chain views.
+     - medium
+     - ``make handoff-commit`` was committed on its own before the recorded run, with the
+       LEF unchanged.
+     - Commit of the hand-off views before full12; rebuilt check of full12
+   * - R13-5
+     - A new placement stitches the scan chains again, so patterns built on 1.2's chain
+       order fail shift on the 1.3 netlist.
+     - medium
+     - The integration notes name the chain order, netlist, SPEF, GDS and timing views as
+       changed and the LEF as unchanged, and ask the top to generate its scan patterns again
+       from handoff/scan_chains.tsv.
+     - doc/integration.rst; shift simulation on flow19 (project-checks)

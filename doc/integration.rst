@@ -8,17 +8,31 @@ reset pins on the south edge. The outline is fixed at RTL freeze: the die is
 299.592 x 201.150 um (60,263 um2) at LANES = 2 (see Timpani-PMI specification,
 Floorplan).
 
-These notes describe layout flow17, the layout of release 1.2, and each figure
-names the target or run that gives it. Sign-off timing of flow17 (whole run
-full10, runs/signoff_full10.rst) met every mode at the slow, typical and fast
-corners, with a worst setup slack of +28.0 ps and a worst hold slack of
-+6.7 ps. Release 1.2 (doc/release.rst) is this layout, rebuilt from a fresh
-clone in the release run release3. The insertion figures come from ``make
-clock-insertion`` on flow17. flow17 is release 1.1's layout (flow16) with spare
-groups added after the last ECO. The outline, pins, bumps, LEF abstract and
-scan chain order are those of release 1.0 (layout flow12); the clock tree and
-hold repair are 1.1's, and the timing views changed where the spares load the
-tree.
+These notes describe layout flow19, the layout of release 1.3, and each figure
+names the target or run that gives it. Sign-off timing of flow19 (whole run
+full12, runs/signoff_full12.rst) met every mode at the slow, typical and fast
+corners, with a worst setup slack of +20.1 ps and a worst hold slack of
++7.8 ps. The insertion figures come from ``make clock-insertion`` on
+flow19. flow19 is a new implementation of the RTL of release 1.2 for lower
+power (runs/pd_10_power.rst), on the same outline, pins, bumps and grid.
+
+Changes for the top in release 1.3
+----------------------------------
+
+* The LEF abstract is 1.2's byte for byte: outline, pins, pin order, layers
+  and blockages are unchanged, and so are the bumps and the grid.
+* The netlist, SPEF, GDS, Liberty and ``.ref`` views and the SDCs are new.
+  Every layer was laid out again, so the top must take all of them together
+  and time the block again with the new views.
+* The scan chains were stitched again by the new placement. They are still
+  16 chains of 1,633 flops with the same scan-in and scan-out pins, but the
+  order of the flops in each chain changed. The top must generate its scan
+  patterns again from the 1.3 ``scan_chains.tsv``; patterns built on the 1.2
+  order fail shift on the 1.3 netlist.
+* The clock insertion delay changed (Clocks and insertion delay below): the
+  latest core_clk sink is 357.4 ps at the slow corner, 19.2 ps earlier than
+  in 1.2.
+* The block draws 144.3 mW for the workload at TT, 4.9 mW less than 1.2.
 
 Hand-off views
 --------------
@@ -164,7 +178,7 @@ top's tree must bring its own interface registers to the same arrival,
 within its skew budget.
 
 ``make clock-insertion`` measures each clock from its pin to every register,
-latch and macro clock pin that it alone reaches, on layout flow17 with its
+latch and macro clock pin that it alone reaches, on layout flow19 with its
 extracted parasitics, and writes ``build/flow/checks/clock_insertion.txt``.
 A sink counts with the later of its two edges, each
 from the clock edge it follows, so the TAP's falling-edge flops count from
@@ -182,19 +196,19 @@ capture gives the same figures as func for every clock at every corner.
 ========  ======  ===============  ===============  ===============
 clock     sinks   slow, ps         typical, ps      fast, ps
 ========  ======  ===============  ===============  ===============
-core_clk  25,983  262.1 to 376.6   202.7 to 290.8   168.1 to 241.1
-ahb_clk   462     181.8 to 251.5   134.8 to 184.2   108.1 to 147.4
-tck       52      112.5 to 119.9   79.2 to 85.8     62.8 to 69.3
+core_clk  25,999  247.0 to 357.4   188.3 to 270.6   156.6 to 222.1
+ahb_clk   462     191.3 to 203.9   139.0 to 150.1   110.1 to 119.4
+tck       52      111.2 to 117.8   80.9 to 88.5     64.9 to 73.1
 ========  ======  ===============  ===============  ===============
 
-core_clk is within its 380 ps cap at every corner, 3.4 ps under it at the
-slow corner (``make check-insertion`` checks the cap alone). The 246 spare
-flops are among its sinks, and they moved no figure of flow16. In release 1.0
-(layout flow12) it was 304.6 to 359.5 ps at the slow corner. The least sink is
-now the read clock mux's enable register, which is clocked early on purpose.
-The latest, the same flop of bank 8 in both layouts, is 17.1 ps later because
-the Gram register's broadcast gates, brought forward in 1.1, load two nets high
-on its branch (runs/pd_9_spares.rst).
+core_clk is within its 380 ps cap at every corner, 22.6 ps under it at the
+slow corner (``make check-insertion`` checks the cap alone). The 262 spare
+flops are among its sinks. In release 1.2 (layout flow17) it was 262.1 to
+376.6 ps at the slow corner. The tree was built again for release 1.3 with
+slower leaf edges, and the tree nets that the broadcast gates and the other
+moves after the tree load had their drivers sized back
+(runs/pd_10_power.rst), so the latest sink is now a shadow flop of the Gram
+register, 19.2 ps earlier than 1.2's latest.
 
 Port timing
 -----------
@@ -208,7 +222,7 @@ meet the hold requirement that the Liberty views give at that pin.
 A budget counts from the clock arrival at one reference register of the
 port's clock, the register whose arrival is nearest the mean arrival over
 all that clock's registers at every corner. The flat SDC of each mode in the
-hand-off names the reference registers of layout flow17, the same ones that the
+hand-off names the reference registers of layout flow19, the same ones that the
 slow ``.ref`` files name, since both are written without input drivers. The top's tree must
 bring its own interface registers to the same arrival, within its skew
 budget (see Clocks and insertion delay).
@@ -257,7 +271,7 @@ Pin positions
 -------------
 
 The table below is printed by ``scripts/pin_table.py`` from the PINS section
-of layout flow17's final DEF (``6_final.def`` of the spare stage), whose pins are
+of layout flow19's final DEF (``6_final.def`` of the spare stage), whose pins are
 those of release 1.0's flow12. Each
 position is the pin's centre along its edge, in um from the die's lower left
 corner: y on the west and east edges, x on the south edge. The north edge
@@ -331,10 +345,11 @@ per covariance bank, 1.5 mW per accumulator, 0.5 mW for the report buffer),
 and each macro carries exactly its specified figure in power and IR
 analysis. The specification estimates the whole block at about 2 to 3 W/mm2.
 
-On layout flow17 sign-off measured 149.2 mW for the workload at TT (run
-full10; 148.6 mW on release 1.1's flow16, 0.54 mW of the difference in the
-spares and their leaf load), so the macros take 32% of it. Over
-the die of 60,263 um2 that is 2.5 W/mm2, inside the specification's estimate.
+On layout flow19 sign-off measured 144.3 mW for the workload at TT (run
+full12; 149.2 mW on release 1.2's flow17), so the macros take 33% of it. Over
+the die of 60,263 um2 that is 2.4 W/mm2, inside the specification's estimate.
+Of the 4.9 mW saved, 2.6 mW is in the clock tree, 1.8 mW in logic and 0.5 mW
+in repair buffers (runs/pd_10_power.rst).
 
 IR drop
 -------
@@ -349,7 +364,8 @@ it and add the two drops when it checks the whole path.
 
 The block's grid ends in an M8 and M9 mesh, and the IR result holds only for
 the bump array of ``signoff/bumps.toml``. ``make bumps`` writes that file
-from the final DEF, and it matches the DEF of layout flow17, as it did flow12's.
+from the final DEF, and it matches the DEF of layout flow19, as it did flow12's
+and flow17's.
 
 ==========  ===============================================================
 bumps       array
@@ -379,9 +395,9 @@ each pass once from core_clk to ahb_clk, and each has a lockup latch there,
 Within each clock domain the flops are ordered by clock leaf, after the
 clock tree is built, to keep the scan links on one branch of the tree. The
 order therefore belongs to one layout: the order file must come from the
-same layout as the netlist, layout flow17 for these views (whose chains are
-ordered as flow12's were, the placement being the same; the spare flops are in
-no chain).
+same layout as the netlist, layout flow19 for these views. Release 1.3 laid
+the block out again, so its chain order differs from 1.2's, and patterns must
+be generated again from it (the spare flops are in no chain).
 
 =========  ==============================================================
 signal     use
@@ -425,30 +441,31 @@ BIST requested during a search                     Requests that meet
 Spare cells
 -----------
 
-Since release 1.2 the block carries 123 spare groups of 17 cells (2,091
-cells, 283.3 um2) in its base layers, so that a logic fix after the masks
-are made needs only new metal. Specification, Floorplan, gives the contents
-and how the count was derived. For the top the spares are ordinary cells:
+Since release 1.2 the block carries spare groups of 17 cells in its base
+layers, so that a logic fix after the masks are made needs only new metal.
+Release 1.3 has 131 groups (2,227 cells, 301.8 um2), the count derived again
+on its own placement. Specification, Floorplan, gives the contents and how the
+count is derived. For the top the spares are ordinary cells:
 
 * they are in the netlist, the GDS and the SPEF, named ``spare_<group>_<role>``
   (``spare_042_xor``), with every input tied by the group's own tie cells
   (nets ``spare_<group>_lo`` and ``spare_<group>_hi``) and every output open,
-* the two flops and the clock gate of each group are core_clk sinks on the
-  nearest leaf net with enough hold slack, so they are in the insertion
-  figures above and in the timing views, and they are out of the scan chains,
-* they draw about 0.2 mW at TT, leaf wire included (runs/pd_9_spares.rst).
+* the two flops and the clock gate of each group are core_clk sinks on a leaf
+  net with enough hold slack, so they are in the insertion figures above and
+  in the timing views, and they are out of the scan chains,
+* they draw 0.41 mW at TT (runs/pd_10_power.rst).
 
 For a later metal-only fix:
 
-* ``runs/spare_groups.tsv`` lists each group's centre on flow17, and
+* ``runs/spare_groups.tsv`` lists each group's centre on flow19, and
   ``make spares-report`` the reach from every register and logic gate to the
-  nearest group and to the nearest flop, clock gate, XOR and AOI (19.9 um at
+  nearest group and to the nearest flop, clock gate, XOR and AOI (19.4 um at
   most on this layout, against 20 um),
-* a flop's or clock gate's clock pin is already on a core_clk leaf. 321 of
-  the 369 such pins are on leaves behind one of the design's clock gates,
-  most of them behind the projection's (104) and the two lanes' (58 and 44),
-  as 94% of the block's flops are. A fix that needs a free-running clock
-  moves the pin to an ungated leaf in metal,
+* a flop's or clock gate's clock pin is already on a core_clk leaf. Where a
+  leaf with no clock gate above it has a sink within 10 um, the pin is on
+  that leaf, and 124 of the 393 pins are. The other 269 are on leaves behind
+  one of the design's clock gates, as 92% of the block's flops are. A fix that
+  needs a free-running clock there moves the pin to an ungated leaf in metal,
 * the fix cuts the tie net at the inputs it uses and leaves the tie cell in
   place for the inputs that stay tied,
 * group 0 sits beside the IDCODE version flops, and Interface, TAP, says how
@@ -462,7 +479,7 @@ Open items
 * The macros have typical timing views only, so timing through them at the
   slow and fast corners is an estimate, in sign-off and in the hand-off
   views.
-* The hand-off views carry the clock insertion delay of layout flow17, since
+* The hand-off views carry the clock insertion delay of layout flow19, since
   their arcs count from the block's clock ports. The top must balance to the
   figures of Clocks and insertion delay, and a new layout needs new views
   and figures.
@@ -471,7 +488,7 @@ Open items
   with the constraints read without drivers, as the hand-off views are
   written, gives 13 to 26 ps less on core_clk, 15 to 28 ps less on ahb_clk
   and 20 to 46 ps less on tck on layout flow12, from the fast to the slow
-  corner; this was not measured again on flow16 or flow17. No target measures from the
+  corner; this was not measured again on flow16, flow17 or flow19. No target measures from the
   bare pin yet.
 * The insertion figures are nominal. The top's own analysis with on-chip
   variation will see the spread of its derates on top of them.
@@ -482,9 +499,10 @@ Open items
   check of the report buffer's read clock mux, whose enable register the tree
   clocked at a leaf while the mux's AND took core_clk from the root's net.
   Since flow16 that register takes its clock from the earliest tree net near
-  it, and the check met setup with 74.5 ps at 680 ps at SS. On flow17 every
-  view's core_clk figure is at most 662.9 ps (661.2 ps on flow16), the least
-  period from the register paths
+  it, and the check met setup with 74.5 ps at 680 ps at SS. On flow19, with the
+  tree rebuilt and the enable register again on the earliest tree net near it,
+  every view's core_clk figure is at most 661.4 ps (662.9 ps on flow17), the
+  least period from the register paths
   (``make handoff-trace``; check_handoff.py fails on a view whose figure is
   above the clock's period).
 * The flat SDCs are now written, as the views are, without input drivers, so

@@ -1,3 +1,151 @@
+Release 1.3
+===========
+
+Release 1.3 of Timpani-PMI is a new implementation of release 1.2's block for lower power.
+The RTL, testbench, vectors, macro models, outline, pins, bumps, grid and LEF abstract are
+1.2's; every layer was laid out again: layout flow19, 134,965 cells after layout (136,007 in
+1.2), on the same die of 299.592 x 201.150 um. No RTL file changed, synthesis kept its
+settings and its netlist, and the locked testbench passed its lock check in the run.
+
+The whole run ``full12`` on flow19 (``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j
+10" SIGNOFF_OUT=build/signoff/full12``, commit 2ba4826, layout flow19 built from the
+files of commit 971717e, runs/signoff_full12.rst) ended
+SIGNOFF PASS with 30 passed, wrote runs/signoff.csv, and ``make project-checks`` passed on the
+same layout. The release run from a fresh clone with an empty build folder has not been made yet (Open items of release 1.3).
+
+What changed since 1.2, and why
+-------------------------------
+
+The power of 1.2 was split first by class, part, clock gate and cause
+(runs/pd_10_power.rst, ``make power-classes``); each change below goes at a line of that
+split, and each saving was measured with a power-only sign-off run on a routed trial layout.
+
+- Timing-driven placement keeps no buffers of its own. In 1.2 it kept the 7,849 buffers of
+  its first pass, made while the wires were still long. Repair buffers fell from 7.909 to
+  7.442 mW.
+- The clock tree's leaves aim at 55 ps at SS (32.6 ps in 1.2), which keeps the worst clock
+  slew at the registers under 60 ps at TT. The tree has 1,449 buffers (1,976) and draws
+  13.158 mW (15.744).
+- The three moves after the tree stay (R13-1). The tree nets that they load get their
+  drivers sized back, and tree buffers left without a load go.
+- After setup and hold repair on global routes, SLVT cells move to their LVT twins and XOR2
+  and XNOR2 to the xp5 size wherever every path through the cell keeps 25 ps of setup
+  slack: 6,342 and 7,609 cells on flow19. Logic fell from 37.743 to 35.985 mW and SLVT from
+  12.3% to 6.9% of the cells.
+- The ECO's setup round keeps 20 ps, since the recovery leaves many paths near its margin.
+- The hold repair margin is 10 ps, from ``make hold-margin`` on the first 1.3 layout (9.8 ps;
+  9 ps before).
+- The spare stage is 1.2's. Its planning reach is derived on each layout (18 um and 131
+  groups on flow19), a spare clock pin takes a free-running leaf with a sink within 10 um
+  where there is one, and a leaf takes at most four spare pins.
+
+Figures of both releases
+------------------------
+
+====================================  ==============================  ===========================  ===========================
+target                                limit                           1.3 (full12)                 1.2 (full10)
+====================================  ==============================  ===========================  ===========================
+workload power at TT                  at most 144.7 mW                144.315 mW                   149.167 mW
+each class of the power split         its 1.2 figure + 0.1 mW         met, +0.059 mW at most       n/a
+setup, all modes, SS/TT/FF            at least +15 ps                 +20.1 ps                     +28.0 ps at SS
+hold, all modes, SS/TT/FF             >= 0                            +7.8 ps                      +6.7 ps at FF
+hold buffers and cells, final layout  at most 3,000                   2,977                        2,836
+core_clk insertion, func and capture  at most 370 ps (cap 380)        247.0 to 357.4 ps at SS      262.1 to 376.6 ps at SS
+tree buffers without a load           none                            none                         1
+clock slew at register pins, TT       <= 60 ps                        47.9 ps                      41.1 ps
+spare reach, group centre and kinds   <= 20 um                        18.4 um, 19.4 um             19.2 um, 19.9 um
+spare groups and cells                the lowest count that reaches   131, 2,227 (1.7%)            123, 2,091 (1.5%)
+frozen from the ECO's DEF             none moved, resized, removed    0, 0, 0; 2,227 added         0, 0, 0 (2,091 added)
+placed cells                                                          134,965                      136,007
+input hold at the pins, no driver     no need at min input delay 0    -14.1 ps at worst            -13.9 ps at worst
+views' minimum period                 at most the clock's period      661.4 ps (core_clk)          662.9 ps (core_clk)
+static IR drop per rail               <= 2.4%                         1.49% VDD, 1.21% VSS         1.72% VDD, 1.39% VSS
+SLVT share                            <= 35% of cells                 6.9% of 134,940              12.3% of 136,007
+scan chains                           16, within 2%                   16 x 1,633, shift passes     16 x 1,633, shift passes
+memory BIST, 25 macros                < 12,000 core_clk cycles        2,662 cycles                 2,662 cycles
+18-subband report                     <= 20,000 core_clk cycles       14,230 cycles                14,230 cycles
+coverage, lines and branches          >= 90%                          99.3%, 98.0%                 99.3%, 98.0%
+mutants caught, all and control       >= 85%, >= 70%                  96.7%, 75%                   96.7%, 75%
+equivalence, final netlist to RTL     proved                          EQUIVALENT                   EQUIVALENT
+router DRC, deck DRC, LVS             0, clean                        0, clean                     0, clean
+die area, aspect                      <= 60,263 um2, 1.485 to 1.515   60,263 um2, 1.489            60,263 um2, 1.489
+synthesized cells                     about 120,000 at LANES = 2      120,460                      120,460
+====================================  ==============================  ===========================  ===========================
+
+The power split of both (``make power-classes`` on power17 and on full12;
+runs/pd_10_power.rst), in mW:
+
+==========================  ===============  ===============
+mW (cells)                  1.2, power17     1.3, full12
+==========================  ===============  ===============
+clock tree buffers          15.744 (1,976)   13.158 (1,449)
+clock gates                 0.182 (222)      0.190 (222)
+flops and latches           39.341 (26,196)  39.303 (26,196)
+hold cells                  0.344 (2,836)    0.336 (2,977)
+repair buffers              7.909 (7,747)    7.442 (6,261)
+port buffers                0.042 (425)      0.040 (420)
+logic                       37.743 (94,514)  35.985 (95,188)
+macros                      47.526           47.451
+spares                      0.336 (2,091)    0.411 (2,227)
+total                       149.167          144.315
+==========================  ===============  ===============
+
+The clock tree's own part of the split: 237 core_clk buffers above the clock gates draw
+3.622 mW (215 and 3.821 mW in 1.2), and 1,157 below them 9.367 mW (1,698 and 11.738 mW).
+
+Views of release 1.3
+--------------------
+
+The views are made as for 1.0 (below), from layout flow19, and committed under
+``handoff/`` (commit 2ba4826). The LEF is 1.2's byte for byte. The Liberty, ``.ref`` and
+SDC views, the scan chain order, the netlist, the SPEF and the GDS are new, and the top must
+generate its scan patterns again from the new chain order (doc/integration.rst). The built
+views of full12:
+
+=====================  ============  ================================================================
+file                   bytes         SHA-256
+=====================  ============  ================================================================
+``timpani_pmi.gds``    184,838,758   df1d846b8fceb03286240b6df7fe12733cebb47b8838d9c233e3fc7ed0379e6d
+``timpani_pmi.spef``   178,616,481   1f178aff8e98c401146113ff003f38a733762d73852ba5484e78345725191316
+``timpani_pmi.v``      18,327,301    6f6012f91317416d6e45c6eca42e9341ae5c0996fa8c8f521974880254d035a2
+=====================  ============  ================================================================
+
+Review of the release 1.3 plan
+------------------------------
+
+The findings R13-1 to R13-5 and what answers each are in doc/design_review.rst (Release
+1.3 plan review):
+
+======  ===============================================  ====================================
+id      finding                                          answered by
+======  ===============================================  ====================================
+R13-1   balancing the tree after the gate moves undoes   flow19's tree log; hold and hold
+        three deliberate clock offsets                   cells of full12; views' periods
+R13-2   1.2's power bars cap the saving near 0.6 mW      power split of power17 and full12  
+R13-3   an own estimate is too coarse for the savings    power-only runs of every trial
+R13-4   a recorded run before the hand-off commit        hand-off commit 2ba4826 before
+        fails the rebuilt check                          full12; its rebuilt check
+R13-5   a new placement changes the scan chain order     integration notes; shift simulation
+======  ===============================================  ====================================
+
+Open items of release 1.3
+-------------------------
+
+Nothing is open on either pending list. None of these is a failing check:
+
+- The release run from a fresh clone with an empty build folder has not been made yet, so
+  1.3 is not released; its figures come from the working clone's whole run full12.
+- Of the broadcast groups, read again on the mended tree, 14 of 24 keep their 20 ps lead,
+  group 2 is 7.5 ps behind its shadow flops and group 8 is 0.8 ps under the floor; eight
+  of the 15 tree nets that the moves loaded could not be brought back by sizing. Hold is
+  met at sign-off with 2,977 hold cells, 23 under the cap.
+- 269 of the 393 spare clock pins are on leaves behind a functional clock gate.
+- The SRAM macros have typical timing views only, so every figure through them at SS and
+  FF is an estimate. LVS compares without devices, and the deck DRC runs on sampled
+  windows.
+- Six mutants survive; doc/test.rst gives for each the reason that no port input shows it.
+- CI was not timed on a 1.3 commit (51.7 to 56.3 minutes on 1.2, against an aim of 30).
+
 Release 1.2
 ===========
 

@@ -537,10 +537,12 @@ therefore derived from the placed design, not from a fixed grid:
 * groups that the others make redundant are dropped.
 
 A group's cells spread up to about 3.5 um from its point, so the planning
-reach is below 20 um. At a planning reach of 19 um, 123 groups meet the
-limit for the group centre and for every kind (19.9 um at most, on the
-flow16 layout); at 20 um, 108 groups leave the group centre at 20.8 um. So
-the block carries 123 groups, 2,091 cells or 1.5% of the placed cells.
+reach is below 20 um. The flow tries planning reaches of 19, 18, 17 um and
+so on, and keeps the first whose placed groups meet the limit for the group
+centre and for every kind, so the count follows each layout. On release
+1.2's layout 19 um gave 123 groups (19.9 um at most); on release 1.3's, 19 um
+left a flop at 20.1 um, and 18 um gives 131 groups, 2,227 cells or 1.7% of
+the placed cells (19.4 um at most).
 
 The groups go into the routed layout after the last ECO. Each cell takes
 free sites that fill and decap cells held, beside its group point, and no

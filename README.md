@@ -10,47 +10,46 @@ An AHB-Lite slave carries configuration and report readback, and an IEEE
 (1.47 GHz) at SS, 0.63 V, 100 C, with 25 SRAM macros and about 120,000
 synthesized cells at two metric lanes.
 
-![Routed layout with the spare groups, layout flow17 of commit 8bd1a07](runs/timpani_pmi_small.png)
+![Routed layout of release 1.3, layout flow19 of commit 971717e](runs/timpani_pmi_small.png)
 
-Routed layout with the spare groups (layout flow17, commit 8bd1a07; full size in
-runs/timpani_pmi_final.png): covariance banks along the north and south edges,
-accumulators and report buffer at the east end. runs/timpani_pmi_spares.png marks the 123
+Routed layout of release 1.3 with its spare groups (layout flow19, commit 971717e; full
+size in runs/timpani_pmi_final.png): covariance banks along the north and south edges,
+accumulators and report buffer at the east end. runs/timpani_pmi_spares.png marks the 131
 spare groups in red with their 20 um reach.
 
 ## Status
 
-Release 1.2 is commit f8afdee (doc/release.rst). It is release 1.1's layout with 123 spare
-groups of 17 cells in its base layers, put into free sites of the routed database after
-the last ECO, so that a logic fix after the masks are made needs new metal only
-(runs/pd_9_spares.rst). The RTL, testbench, outline, pins, bumps, LEF abstract, scan
-chains, clock tree and hold repair are 1.1's: the flow rebuilt 1.1's ECO database byte for
-byte, and sign-off's frozen check from it found 2,091 cells added and none moved, resized
-or removed. The whole run `full10` (runs/signoff_full10.rst) on layout flow17 ended
-**SIGNOFF PASS** with `--record` (30 passed) and wrote runs/signoff.csv; `make
-project-checks` passed on the same layout. The release run `release3`
-(runs/signoff_release3.rst) built commit f8afdee from a fresh clone with an empty build
-folder, with the final DEF byte for byte flow17's and the GDS, SPEF and netlist of the same
-SHA-256, and ended **SIGNOFF PASS** with `--release` (30 passed, the record compared),
-and its project-checks passed; signoff/pending lists nothing. Every figure below comes
-from run full10, from its sign-off report or, where the row names `project-checks`, from
-the project's target scripts in the same run; release 1.1's figure (run full8) stands
-beside it.
+Release 1.3 is a new implementation of release 1.2's frozen RTL for lower power
+(runs/pd_10_power.rst, doc/release.rst): the same RTL, function, outline, pins, bumps,
+grid and LEF abstract, with every layer laid out again. Placement keeps no timing
+buffers of its own, the clock tree's leaves aim at 55 ps at SS with the tree nets that
+the moves after the tree loaded sized back, SLVT cells move to LVT and XOR2 and XNOR2 to
+the xp5 size where 25 ps of setup slack stays on global routes, and the spare groups are
+put back with their count derived again. Workload power at TT fell from 149.167 to
+144.315 mW. The whole run `full12` (runs/signoff_full12.rst) on layout flow19 ended
+**SIGNOFF PASS** with `--record` (30 passed) and wrote runs/signoff.csv, and `make
+project-checks` passed on the same layout. The release run from a fresh clone with an empty build folder has not been made yet, so release 1.3 is not yet released (see Open). Every figure below comes from run
+full12, from its sign-off report or, where the row names `project-checks` or another
+target, from the project's own scripts on the same layout; release 1.2's figure (run
+full10) stands beside it.
 
-| target | limit | 1.2 (full10) | 1.1 (full8) |
+| target | limit | 1.3 (full12) | 1.2 (full10) |
 |---|---|---|---|
-| setup, all modes, SS/TT/FF | >= 0 | +28.0 ps worst | +28.8 ps |
-| hold, all modes, SS/TT/FF | >= 0 | +6.7 ps worst | +6.6 ps |
-| spare reach, every register and logic gate to the nearest group centre and to the nearest flop, clock gate, XOR and AOI | <= 20 um | 19.2 um to a group, 19.9 um to a clock gate at worst; 123 groups, 2,091 cells, 1.5% of placed cells (project-checks) | no spares |
-| frozen from the ECO's database | no cell moved, resized or removed | 0, 0, 0; 2,091 added | n/a |
-| hold buffers and cells in the final layout | at most 3,000 | 2,836 | 2,836 |
-| placed cells | | 136,007 | 133,916 |
-| workload power at TT | 1.1's 148.614 mW plus the spare line | **149.167 mW against 148.614 + 0.542 = 149.156 mW, missed by 0.011 mW** | 148.614 mW |
-| other classes of the power split | within 0.1 mW of 1.1's | +0.007 mW at most (flops and latches) | |
-| input hold at the pins, no driver, min input delay 0 | <= 0 ps need | -13.9 ps largest, every view (project-checks) | -13.8 ps |
-| hand-off views' minimum period | <= clock period | core_clk 662.9 ps at most (project-checks) | 661.2 ps |
-| static IR drop per rail | <= 2.4% | 1.72% VDD, 1.39% VSS | 1.71%, 1.38% |
-| core_clk insertion delay, func and capture, spares counted | <= 380 ps | 262.1 to 376.6 ps at SS (project-checks) | 262.1 to 376.6 ps |
-| SLVT share of cells | <= 35% | 12.3% of 136,007 (project-checks) | 12.5% |
+| workload power at TT | at most 144.7 mW (3% under 1.2) | **144.315 mW** | 149.167 mW |
+| each class of the power split | at most its 1.2 figure + 0.1 mW | met; spare flops +0.059 mW the most (runs/pd_10_power.rst) | n/a |
+| setup, all modes, SS/TT/FF | at least +15 ps (1.2: >= 0) | +20.1 ps worst | +28.0 ps |
+| hold, all modes, SS/TT/FF | >= 0 | +7.8 ps worst | +6.7 ps |
+| hold buffers and cells in the final layout | at most 3,000 | 2,977 | 2,836 |
+| core_clk insertion delay, func and capture, spares counted | at most 370 ps (cap 380) | 247.0 to 357.4 ps at SS (project-checks) | 262.1 to 376.6 ps |
+| tree buffers without a load | none | none | 1 |
+| clock slew at register clock pins, TT | <= 60 ps | 47.9 ps | 41.1 ps |
+| spare reach, every register and logic gate to the nearest group centre and to the nearest flop, clock gate, XOR and AOI | <= 20 um | 18.4 um to a group, 19.4 um to a flop at worst; 131 groups, 2,227 cells, 1.7% of placed cells (project-checks) | 19.2 um, 19.9 um; 123 groups |
+| frozen from the ECO's database | no cell moved, resized or removed | 0, 0, 0; 2,227 added | 0, 0, 0; 2,091 added |
+| placed cells | | 134,965 | 136,007 |
+| input hold at the pins, no driver, min input delay 0 | <= 0 ps need | -14.1 ps at worst (project-checks) | -13.9 ps |
+| hand-off views' minimum period | <= clock period | 661.4 ps (core_clk) (project-checks) | 662.9 ps |
+| static IR drop per rail | <= 2.4% | 1.49% VDD, 1.21% VSS | 1.72% VDD, 1.39% VSS |
+| SLVT share of cells | <= 35% | 6.9% of 134,940 (project-checks) | 12.3% |
 | scan chains within 2% | 16 chains | 16 x 1,633, shift simulation passes (project-checks) | same |
 | BIST over 25 macros | < 12,000 cycles | 2,662 cycles | same |
 | 18-subband report at two lanes | <= 20,000 cycles | 14,230 cycles | same |
@@ -63,40 +62,39 @@ beside it.
 The RTL is frozen (doc/spec.rst, RTL freeze), and the outline is fixed in the
 floorplan script: die 299.592 x 201.150 um (60,263 um2), core 295.272 x 196.830 um.
 
-Closed: the whole sign-off with the spares and the frozen check, the project's target
-scripts with the spare report, every target of 1.1, the trace of 1.1's latest core_clk
-sink and worst hold (runs/pd_9_spares.rst), a GDS stream that repeats byte for byte, the
-CI time measured on a fresh clone, and release 1.2 with its notes.
+Closed: the power split of 1.2 by class, part, gate and cause, the 1.3 layout at every
+1.3 target above, its whole sign-off with the frozen check from its ECO database, the
+hand-off views with the LEF unchanged, and the project's target scripts.
 
 Open, none of it a failing check:
 
-- Workload power misses its 1.2 bar by 0.011 mW (0.007%). The spare line carries the
-  spares' own cells and the rise of their leaf drivers (0.542 mW). Runs power16 and power17
-  (power only, flow16 and flow17, `make power-delta`) put the other 10.4 uW on the slower
-  clock edge at the other 2,874 clock pins of the spare leaf nets (5.8 uW) and on switching
-  of nets whose capacitance the spares' new wires raised by coupling or rerouting
-  (5.7 uW, 85.7 fF on 21,499 nets). Both come from the load and wire that the spares add,
-  so no placement of them takes the rise to zero; no second layout was built for it
-  (runs/pd_9_spares.rst, Power).
-- The latest core_clk sink (376.6 ps, 3.4 ps under the cap) and the worst hold (+6.7 ps)
-  are traced to the 1.1 clock change and the 9 ps repair margin. A fix (one tree buffer
-  sized up, four hold cells, one dead tree buffer removed) was tried on a copy of flow16
-  and gave 355.6 ps and +8.8 ps, but setup fell to +13.9 ps at a bank macro whose timing is
-  typical only; it was not built, since this release keeps 1.1's closure.
+- The release run of 1.3 from a fresh clone with an empty build folder (`make signoff`
+  with `--release`) has not been made yet, so 1.3 is not released: the figures come from
+  the working clone's run full12, and the GDS, SPEF and netlist hashes in doc/release.rst
+  are those of its build. Release 1.2 (f8afdee) stays the last released commit.
+- The broadcast gates' lead and floor, read again on the mended tree: 14 of 24 groups keep
+  their 20 ps lead over their shadow flops, group 2 is 7.5 ps behind them and group 8 is
+  0.8 ps under the 148 ps floor. Eight of the 15 tree nets that the moves loaded could not
+  be brought back by sizing their drivers (clknet_leaf_22 31.5 ps late, clknet_leaf_8
+  28.2 ps); hold is met at sign-off and the hold cells are 23 under their cap.
+- 269 of the 393 spare clock pins sit on leaves behind a functional clock gate, where no
+  free-running leaf has a sink within 10 um.
+- Clock gating inferred by synthesis was not tried; the flops (39.3 mW) are now the largest
+  share of the standard cells' power. No power estimate of our own was built: each change
+  was judged on a power-only sign-off run of a routed trial, one trial a change.
 - The macros have typical timing only, so paths through them are estimates at SS and FF.
-  Six mutants survive, each with the reason in doc/test.rst that no input at the ports
-  shows it.
-- 321 of the 369 spare clock pins sit on leaves behind a functional clock gate, as most
-  flops do; a fix that needs a free-running clock moves the pin in metal. The worst clock
-  slew at TT is now 41.1 ps at a spare flop (24.5 ps in 1.1, limit 60 ps).
-- CI takes 51.7 to 56.3 minutes on a fresh clone (runs ci13 and ci14), above its aim of
-  30, most of it in the sign-off command's constraint audit of the routed layout.
+  LVS runs without devices, and the deck DRC on sampled windows. Six mutants survive, each
+  with the reason in doc/test.rst that no input at the ports shows it.
+- CI has not been timed on a fresh clone of a 1.3 commit; it took 51.7 to 56.3 minutes on
+  1.2 (runs ci13 and ci14), above its aim of 30.
+- No limit misstates the requirements, and signoff/pending lists nothing.
 
-Release 1.1 and 1.0 stay buildable from their commits: `git checkout 792c37a` (1.1) or
-`git checkout 8b74a21` (1.0), then `make signoff NUM_CORES=8 SIGNOFF_ARGS="--release -j
-10"` in a clone with an empty build folder, as runs release2 and release1 did
-(runs/signoff_release2.rst, runs/signoff_release1.rst). The landed repository holds no
-tags; each release is named by its commit.
+Release 1.2, 1.1 and 1.0 stay buildable from their commits: `git checkout f8afdee` (1.2),
+`git checkout 792c37a` (1.1) or `git checkout 8b74a21` (1.0), then `make signoff
+NUM_CORES=8 SIGNOFF_ARGS="--release -j 10"` in a clone with an empty build folder, as runs
+release3, release2 and release1 did (runs/signoff_release3.rst, runs/signoff_release2.rst,
+runs/signoff_release1.rst). The landed repository holds no tags; each release is named by
+its commit.
 
 ## Documents
 
@@ -107,7 +105,7 @@ tags; each release is named by its commit.
 - doc/datapath.rst, doc/lane.rst, doc/control.rst: unit notes
 - doc/design_review.rst: review findings and the tests that cover them
 - doc/integration.rst: what the modem top needs
-- doc/release.rst: releases 1.2, 1.1 and 1.0, their views, targets and open items
+- doc/release.rst: releases 1.3, 1.2, 1.1 and 1.0, their views, targets and open items
 - runs/: run records and the table of runs
 - tools/README.rst: the tools, their versions and which runs each step
 
@@ -126,8 +124,8 @@ The test command, which CI runs through .ci/run, is:
 
 It runs two halves side by side. One runs the model's tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the four-state reset check with its failing
-twin, and the hold split summary, the power split and the hold margin script each on
-its bad inputs. The other runs the flow at full size to the final routed layout
+twin, and the hold split summary, the power split, the power classes and the hold margin
+script each on its bad inputs. The other runs the flow at full size to the final routed layout
 with its ECO, spare groups and GDS, and then the early sign-off check, the floorplan and
 scan check, the layout sign-off subsets (routing, and constraints, placement, macros, grid
 and slack), equivalence of the final netlist, the scan shift simulation with its
@@ -141,7 +139,7 @@ run ci14), 2,620 s of it in that audit, with only short scripts beside it. At co
 the machine, and earlier clean-clone runs took 52.6 and 62 minutes.
 
 `make signoff` builds the final layout and the hand-off views, runs the whole
-sign-off (55 minutes with `SIGNOFF_ARGS="--record -j 10"` in run full10) and then
+sign-off (57 minutes with `SIGNOFF_ARGS="--record -j 10"` in run full12) and then
 `make project-checks`, the project's own target scripts on the
 same layout: floorplan and scan chains, core_clk insertion delay, SLVT share, static IR
 drop with the bumps, the four-state reset check, the scan shift simulation,
@@ -155,6 +153,9 @@ every whole run compares with the views just built (doc/integration.rst). `make
 power-split POWER_RUN=build/signoff/NAME` splits a whole run's workload power by kind of
 cell, and with `POWER_BASE=build/signoff/full8` (a run without spares) puts the spares'
 leaf load into their line; `make power-delta POWER_RUN=... POWER_BASE=...` compares two runs
-cell by cell and by cause (runs/pd_9_spares.rst, Power). `make hold-margin` measures the hold repair margin on a layout and a sign-off run,
+cell by cell and by cause (runs/pd_9_spares.rst, Power), and `make power-classes
+POWER_RUN=...` splits a run further: the clock tree above and below the gates with each
+gate's open share, flops by cell, repair buffers by cause, the parts of power, each VT,
+and the largest cells and nets (runs/pd_10_power.rst). `make hold-margin` measures the hold repair margin on a layout and a sign-off run,
 and `make scan-hold-split` and `make clock-group-arrivals` split the hold padding by cause
 (runs/pd_8_gram_copies.rst).
