@@ -94,8 +94,9 @@ it unless the row says it was dropped.
 - Row 2 balanced the tree more tightly (skew 24.5 ps at the tree stage against 110.6 ps)
   and brought the latest sink to 348.0 ps before the spares. Row 5 cut the tree to 1,366
   buffers (1,884 in 1.2) and 65,480 um of wire (72,700 um), 13.14 mW in all.
-- Row 3 (set_opt_config -spend_slack) and row 4 (repair_timing -recover_power, which took
-  back every move it tried on this layout) were dropped.
+- Rows 3 and 4, the router's own settings for spending slack on area and power and for
+  recovering power (tools/README.rst), were dropped: row 3 cost power, and row 4 took back
+  every move it tried on this layout.
 - Rows 6 and 7 are one script, flow/power_recovery.tcl, run after setup and hold repair on
   global routes. It moves cells in order of slack, in batches of 800, times each batch and
   puts back every cell whose paths fell under 25 ps or whose output edge is over 200 ps. On
@@ -170,7 +171,7 @@ tree buffers without a load            1                   0
 
 Insertion at SS comes from ``make check-insertion`` on each final layout; flow19's latest
 sink is ``u_gram_reg.gen_shadow[112].term_inverted[2]``. The tree stage's figures come from
-its log (CTS-0901).
+its log.
 
 The three moves after the tree stay as they were (broadcast gates brought forward, macro clock
 pins on buffers of their own, the read clock mux enable flop on an early net). Before them,
