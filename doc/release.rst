@@ -100,14 +100,14 @@ The views are made as for 1.0 (below), from layout flow19, and committed under
 ``handoff/`` (commit 2ba4826). The LEF is 1.2's byte for byte. The Liberty, ``.ref`` and
 SDC views, the scan chain order, the netlist, the SPEF and the GDS are new, and the top must
 generate its scan patterns again from the new chain order (doc/integration.rst). The built
-views of full12:
+views of full12, from flow19 (final DEF MD5 d153486eea1c18a0775e64d3d382001a):
 
 =====================  ============  ================================================================
 file                   bytes         SHA-256
 =====================  ============  ================================================================
-``timpani_pmi.gds``    184,838,758   df1d846b8fceb03286240b6df7fe12733cebb47b8838d9c233e3fc7ed0379e6d
-``timpani_pmi.spef``   178,616,481   1f178aff8e98c401146113ff003f38a733762d73852ba5484e78345725191316
-``timpani_pmi.v``      18,327,301    6f6012f91317416d6e45c6eca42e9341ae5c0996fa8c8f521974880254d035a2
+``timpani_pmi.gds``    184,866,560   ba7fed7005b966eb1e23cee899a7fe831af5ffca773baf0860748e53663d86d3
+``timpani_pmi.spef``   178,648,289   c05abbd50858b936ece4885a80538ef9d76fcd7efe5f1d62b1949746d6505601
+``timpani_pmi.v``      18,327,241    de8107071c761fad8be94ba6cc3a8cc3f9a86a57be6a6257a06578e9b9a3c5ff
 =====================  ============  ================================================================
 
 Review of the release 1.3 plan
