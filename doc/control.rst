@@ -65,9 +65,12 @@ cov_ingest:
   req_done until the report has been sent, so the port cannot reopen before
   the sequencer has seen the end.
 
-The sequencer also keeps ingest_enable low while the AHB side reports a
-committed set still to be sent or taken (cfg_waiting), so a request never
-starts with a set that a later commit has replaced.
+The sequencer also keeps ingest_enable low while its synchronized copy of
+cfg_waiting (a committed set still to be sent or taken) is high. cfg_waiting
+rises one ahb_clk cycle after a commit, and the port shuts at most 4 core_clk
+cycles later (two synchronizer flops, ingest_enable, cov_ready). A first beat
+taken in that window runs with the set the core holds, and the new set
+applies to the request after (Interface, Configuration).
 
 req_first, req_done and req_mismatch are registered on entry to
 search_ctrl, which the 6 cycles above already allow for.

@@ -172,9 +172,11 @@ idle core is held by the core, and STATUS bits 5:4 read 0, within 24 ahb_clk
 cycles of the commit. A commit made while an earlier one is still in
 transfer is remembered (STATUS bit 5), and the set committed last is sent
 once the transfer ends. The core takes no request while a committed set is
-still to be sent or taken, so the next request runs with the set committed
-last before its first beat. Sets are never merged: the core always holds one
-whole committed set.
+still to be sent or taken. A request therefore runs with the set committed
+last before its first beat, except that a commit completed at most 1 ahb_clk
+plus 4 core_clk cycles before the first beat, plus the crossing's path delay,
+may reach the core after it and then applies to the request after. Sets are
+never merged: the core always holds one whole committed set.
 
 After ahb_rst_n, the committed set is the reset values and is sent to the
 core. After core_rst_n, the core holds no set and keeps cov_ready low; the
@@ -303,18 +305,20 @@ last run as they are, so done never comes with other pass bits.
 Requests that meet
 ------------------
 
-=====================================================  ======================================
-case                                                   outcome
-=====================================================  ======================================
-AHB read of a report slot being written                status 2 (overwritten) or an older
-                                                       whole report; never a mixture with
-                                                       status 0
-configuration committed during a search                applied to the next request
-two commits during one transfer                        the later set is sent next, whole
-BIST requested during a search                         waits for the report, then runs
-rpt_ready held low when the next report is ready       the report waits; cov_ready stays low,
-                                                       so no later request is taken
-core reset during a configuration transfer             the AHB side sends its set again
-AHB reset during a configuration transfer              the core holds the old or the new
-                                                       whole set, then receives the reset set
-=====================================================  ======================================
+=======================================================================  ======================================
+case                                                                     outcome
+=======================================================================  ======================================
+AHB read of a report slot being written                                  status 2 (overwritten) or an older
+                                                                         whole report; never a mixture with
+                                                                         status 0
+configuration committed during a search                                  applied to the next request
+two commits during one transfer                                          the later set is sent next, whole
+commit in the last 1 ahb_clk plus 4 core_clk cycles before a first beat  the request runs with the old or the
+                                                                         new whole set
+BIST requested during a search                                           waits for the report, then runs
+rpt_ready held low when the next report is ready                         the report waits; cov_ready stays low,
+                                                                         so no later request is taken
+core reset during a configuration transfer                               the AHB side sends its set again
+AHB reset during a configuration transfer                                the core holds the old or the new
+                                                                         whole set, then receives the reset set
+=======================================================================  ======================================

@@ -348,9 +348,10 @@ code. Data buses cross only while a handshake holds them stable.
   load only while the handshake is idle, so they are stable while a request
   is outstanding, and the core takes a whole set only between requests. A
   commit made during a transfer is sent once the transfer ends, and a
-  synchronized level tells the core that a set is still to come, so it takes
-  no request before the set committed last. After a reset of either side the
-  AHB side sends its set again. Interface, Configuration gives the rules.
+  synchronized level tells the core that a set is still to come, so from the
+  time it sees that level it takes no request until it holds the set. After
+  a reset of either side the AHB side sends its set again. Interface,
+  Configuration gives the rules.
 * Report count from core_clk to ahb_clk as a 17-bit Gray code whose top bit
   stays set once the 16-bit count has wrapped, the count then running
   through the upper half alone. It qualifies the report buffer's read data,
