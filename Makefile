@@ -309,6 +309,14 @@ signoff: final views handoff
 project-checks: check-floorplan check-insertion check-vt-share checks-bad ir-drop xcheck xcheck-bad \
                 scan-sim scan-sim-bad equiv handoff handoff-check-bad spares-report spares-bad gds-dates-bad
 
+# DIRECTED CASES
+# Vector sets that no test of the bench reads run through the bench's workload test, on the RTL and on
+# the mutants they were made for, each of which must fail.
+DIRECTED_MUTANTS = twiddle_15137
+.PHONY: directed-cases
+directed-cases:
+	JOBS=4 scripts/mutant_check.sh none $(DIRECTED_MUTANTS)
+
 # CI runs two halves side by side: the function checks, and the layout. The layout half builds
 # the final database alone first, so that no two runs of the flow share a folder, and then runs
 # the checks that read it, three at a time.
@@ -317,7 +325,7 @@ ci: views
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test function-signoff xcheck xcheck-bad hold-split-bad power-split-bad hold-margin-bad power-delta-bad power-classes-bad
+	$(MAKE) --no-print-directory -j1 model-test function-signoff directed-cases xcheck xcheck-bad hold-split-bad power-split-bad hold-margin-bad power-delta-bad power-classes-bad
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 final

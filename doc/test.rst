@@ -238,15 +238,53 @@ show done, every bank passing, exactly two of the four accumulators and the
 report buffer failing, and the all-pass bit low. The run sends only error
 requests, whose reports use no accumulator, and reads no report back.
 
+Directed cases
+~~~~~~~~~~~~~~
+
+A directed case is a vector set in ``tests/cases``, written by
+``model/gen_vectors.py``, that no test of the bench reads. The bench reads a
+case from ``tests/cases/NAME`` below the folder it runs in, and its workload
+test sends every request of its case in order, with no gaps, and compares
+every report bit for bit. So ``scripts/mutant_check.sh`` runs each directed
+case as that test, in a folder of its own whose ``tests/cases/workload`` is
+the case, after the runs of design.json (the run is named ``case=NAME``, and
+the bench's own messages call the case ``workload``). ``make
+directed-cases``, part of ``make ci``, runs them on the RTL, where every
+run must pass, and on the mutants they were made for, each of which must be
+caught. The simulator stops the bench at time 0, so these runs use
+Verilator, as sign-off does for the bench (``tools/README.rst``).
+
+There is one directed case, ``kept_boundary``: one request of one subband
+with every beam allowed, both ranks and NOISE_VAR 256, on a model channel of
+three clusters and two receivers (``channel_covariances`` with seed 146). Its
+powers rank the beams 2, 3, 1, 8, 7, so beam 8 is kept fourth, 29,995,708
+(0.35%) above beam 7 in ``P(l)``, and the winner is a rank-2 hypothesis on
+beam 8 (q = 0, h = 54, metric 55,491). Beam 7 weighs ``Re S_1`` by
+``c[7] = -15137`` and ``Im S_3`` by ``s[5] = 15137``, with ``S_1`` = 9,704 -
+145,751j and ``S_3`` = -73,797 - 50,026j, so 15137 raised by x raises
+``P(7)`` by 80,644 x, and x of 372 or more puts beam 7 in beam 8's place and
+changes the report. The generator stops with an error if the channel no
+longer gives beams 8 and 7 these places and this gap with the winner on
+beam 8; with seed 147 in place of 146 it does stop.
+
 Mutant checks
 ~~~~~~~~~~~~~
 
 ``scripts/mutant_check.sh N`` applies ``tests/cases/mutants/N.patch`` to a
-copy of the RTL, builds the testbench on it and runs every run until one
-fails, and exits non-zero when none does or the build fails. ``none``
-builds the RTL unchanged, which every run must pass. N is the mutant's
-number in the sign-off's draw, and the patches of single instances compare
-``%m`` with the instance's path.
+copy of the RTL, builds the testbench on it and runs every run of
+design.json and then every directed case until one fails, and exits
+non-zero when none does or the build fails. ``none`` builds the RTL
+unchanged, which every run must pass. N is the mutant's number in the
+sign-off's draw, or a name for a mutant from outside the draw, and the
+patches of single instances compare ``%m`` with the instance's path.
+
+Mutant ``twiddle_15137`` comes from outside the draw. It moves the second
+CSD digit of 15137 in the beam pass from -2^10 to -2^9, so the beam pass
+weighs by 15649 where it should by 15137 (x = 512), and it changes no other
+constant. Every run of design.json passes with it. ``kept_boundary`` catches
+it: ``P(7)`` rises by 41,289,728 and passes ``P(8)``, beam 7 is kept in
+place of beam 8, and the report gives rank 2, beam 7, metric 56,430 where the
+model gives beam 8, metric 55,491 (``make directed-cases``).
 
 These mutants survived the last whole sign-off run and are now caught:
 

@@ -380,6 +380,24 @@ def ties_case():
     return case
 
 
+def kept_boundary_case():
+    """One request whose fourth and fifth beams are an even and an odd beam 0.35% apart.
+
+    Beam 8 keeps the fourth place over beam 7 by 29,995,708 in P, and the winner is a
+    rank-2 hypothesis on beam 8. P(7) weighs Re S1 by -15137 and Im S3 by 15137, so
+    15137 raised by 372 or more puts beam 7 in beam 8's place and changes the report.
+    """
+    case = Case("kept_boundary")
+    config = tm.Config(1, 0xFFFF, 3, 256)
+    subbands = channel_covariances(random.Random(146), 1, clusters=3, receivers=2)
+    result = tm.search(subbands, config)
+    order = sorted(range(tm.NUM_BEAMS), key=lambda beam: (-result.powers[beam], beam))
+    if order[3:5] != [8, 7] or result.powers[8] - result.powers[7] != 29995708 or result.best.beam != 8:
+        raise ValueError("kept_boundary: beams 8 and 7 are no longer fourth and fifth with the winner on beam 8")
+    case.add(config, subbands)
+    return case
+
+
 def short_case():
     rng = random.Random(7007)
     case = Case("short")
@@ -398,6 +416,7 @@ CASES = {
     "fullscale": fullscale_case,
     "ties": ties_case,
     "short": short_case,
+    "kept_boundary": kept_boundary_case,
 }
 
 

@@ -32,6 +32,8 @@ commit 1473be9, with the layout built from the files of commit 092af96) ended
 project-checks` passed on the same layout. Every figure below comes from run full13, from
 its sign-off report or, where the row names `project-checks` or another target, from the
 project's own scripts on the same layout; flow19's figure (run full12) stands beside it.
+The directed case kept_boundary came after full13 and changes no RTL or layout
+(doc/test.rst, Directed cases).
 
 | target | limit | flow20 (full13) | flow19 (full12) |
 |---|---|---|---|
@@ -135,8 +137,9 @@ The test command, which CI runs through .ci/run, is:
     make ci
 
 It runs two halves side by side. One runs the model's tests, `signoff run --only
-lock,design,bench,coverage,mutants`, the four-state reset check with its failing
-twin, and the hold split summary, the power split, the power classes and the hold margin
+lock,design,bench,coverage,mutants`, the directed cases on the RTL and on the mutant they
+were made for (`make directed-cases`, doc/test.rst), the four-state reset check with its
+failing twin, and the hold split summary, the power split, the power classes and the hold margin
 script each on its bad inputs. The other runs the flow at full size to the final routed layout
 with its ECO, spare groups and GDS, and then the early sign-off check, the floorplan and
 scan check, the layout sign-off subsets (routing, and constraints, placement, macros, grid
