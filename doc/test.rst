@@ -286,6 +286,17 @@ it: ``P(7)`` rises by 41,289,728 and passes ``P(8)``, beam 7 is kept in
 place of beam 8, and the report gives rank 2, beam 7, metric 56,430 where the
 model gives beam 8, metric 55,491 (``make directed-cases``).
 
+The case was built for that mutant alone, and the vectors still leave most
+of the twiddle digits unpinned. ``model/twiddle_probe.py`` puts each
+one-digit change of 16384, 15137, 11585 and 6270 (a digit moved one place up
+or down, its sign flipped, or dropped: 62 changes) into the model's beam
+powers and runs every request of every case. 39 of the 62 change no report,
+large ones among them (15137 to 6945, 11585 to 19777, 6270 to 2174).
+``kept_boundary`` shows 14 of the other 23, and no other case shows 11 of
+those 14 (``runs/twiddle_probe.txt``). The probe runs the model, not the RTL,
+and no RTL mutant was built for the 39 changes; no case was built for them,
+and they stay an open weakness.
+
 These mutants survived the last whole sign-off run and are now caught:
 
 ======  ===============================================  ================================

@@ -32,8 +32,8 @@ commit 1473be9, with the layout built from the files of commit 092af96) ended
 project-checks` passed on the same layout. Every figure below comes from run full13, from
 its sign-off report or, where the row names `project-checks` or another target, from the
 project's own scripts on the same layout; flow19's figure (run full12) stands beside it.
-The directed case kept_boundary came after full13 and changes no RTL or layout
-(doc/test.rst, Directed cases).
+The directed case kept_boundary and the twiddle probe came after full13 and change no RTL
+or layout (doc/test.rst, Directed cases).
 
 | target | limit | flow20 (full13) | flow19 (full12) |
 |---|---|---|---|
@@ -95,6 +95,11 @@ Open:
 - The macros have typical timing only, so paths through them are estimates at SS and FF.
   LVS runs without devices, and the deck DRC on sampled windows. Six mutants survive, each
   with the reason in doc/test.rst that no input at the ports shows it.
+- The beam pass's twiddle constants are pinned only in part. The directed case
+  kept_boundary catches mutant twiddle_15137 (15137 weighed as 15649), which every run of
+  design.json passes, but by the model 39 of the 62 one-digit changes of 16384, 15137,
+  11585 and 6270 change no report of any case (runs/twiddle_probe.txt, from
+  model/twiddle_probe.py); no RTL mutant or case was built for those 39.
 - CI takes over its aim of 30 minutes: `make ci` passed through .ci/run on a fresh clone
   of commit 5857e26 (flow20 with its records) with an empty build folder and HOME in
   3,955 s (65.9 minutes, run ci15), 2,966 s of it in the sign-off command's constraint and
