@@ -284,7 +284,7 @@ weighs by 15649 where it should by 15137 (x = 512), and it changes no other
 constant. Every run of design.json passes with it. ``kept_boundary`` catches
 it: ``P(7)`` rises by 41,289,728 and passes ``P(8)``, beam 7 is kept in
 place of beam 8, and the report gives rank 2, beam 7, metric 56,430 where the
-model gives beam 8, metric 55,491 (``make directed-cases``).
+model gives beam 8, metric 55,491 (``make directed-cases``, run directed1).
 
 The case was built for that mutant alone, and the vectors still leave most
 of the twiddle digits unpinned. ``model/twiddle_probe.py`` puts each
@@ -293,7 +293,7 @@ or down, its sign flipped, or dropped: 62 changes) into the model's beam
 powers and runs every request of every case. 39 of the 62 change no report,
 large ones among them (15137 to 6945, 11585 to 19777, 6270 to 2174).
 ``kept_boundary`` shows 14 of the other 23, and no other case shows 11 of
-those 14 (``runs/twiddle_probe.txt``). The probe runs the model, not the RTL,
+those 14 (``runs/twiddle_probe.txt``, run probe1). The probe runs the model, not the RTL,
 and no RTL mutant was built for the 39 changes; no case was built for them,
 and they stay an open weakness.
 
@@ -378,6 +378,13 @@ input at the ports that shows it:
 * 103, trace_clear set by reset. It clears the trace once more after the
   reset, and the first beat of every request clears it again before the
   beam pass reads it.
+
+The numbers above 100 are those of the draw the patches were written from.
+The draw of run func14 (``signoff run --only
+lock,design,bench,coverage,mutants`` on the RTL of commit 35d0686) makes the
+same changes, but numbers 102 and 103 as 103 and 104, and 106 and 107 as 107
+and 108; numbers 5 to 98 are unchanged. It caught 29 of 30 (96.7%) and 15 of
+20 control mutants (75%), with the same six survivors.
 
 Run times
 ---------

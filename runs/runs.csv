@@ -68,3 +68,6 @@ flow20,092af96,spares,10.1,0.0,9.6,,0,58118,134616,layout of the mended RTL: cha
 func13,8dacffc,signoff,,,,,,,121167,signoff --only lock design bench coverage mutants on the mended RTL and tests: 5 pass; mutants 96.7% and 75% with the same six survivors; coverage 99.2% and 97.9%; 9 min
 full13,1473be9 (flow20),signoff,25.2,0.0,6.1,,0,58118,134616,whole run with --record on flow20: SIGNOFF PASS 30 pass; power 143.864 mW; IR 1.50% VDD 1.26% VSS; clock slew 45.7 ps at TT; port skew 26.3 ps of 34 at SS; frozen 2091 added 0 moved 0 resized 0 removed; 2198 hold cells; written to runs/signoff.csv
 ci15,5857e26,ci,,,,,,,,make ci through .ci/run on a fresh clone with an empty build folder and an empty HOME under env -i: passed in 3955 s; constraint and SDC audit 2966 s; make clock-insertion beside it for its first 25 minutes
+func14,35d0686 (RTL bench and cases of that commit),signoff,,,,,,,,signoff --only lock design bench coverage mutants: 5 pass in 8.8 min; mutants 96.7% and 75% with the same six survivors (numbered 19 93 94 98 103 104 in this draw)
+directed1,10a4611,function,,,,,,,,make directed-cases: unmodified RTL 13 of 13 runs pass; mutant twiddle_15137 caught by case=kept_boundary (beam 7 metric 56430 for beam 8 metric 55491); 4 min 8 s
+probe1,10a4611,model,,,,,,,,python3 model/twiddle_probe.py -j 8: 39 of 62 one-digit twiddle changes change no report of any case; output in runs/twiddle_probe.txt; 83 s
