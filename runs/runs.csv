@@ -71,3 +71,4 @@ ci15,5857e26,ci,,,,,,,,make ci through .ci/run on a fresh clone with an empty bu
 func14,35d0686 (RTL bench and cases of that commit),signoff,,,,,,,,signoff --only lock design bench coverage mutants: 5 pass in 8.8 min; mutants 96.7% and 75% with the same six survivors (numbered 19 93 94 98 103 104 in this draw)
 directed1,10a4611,function,,,,,,,,make directed-cases: unmodified RTL 13 of 13 runs pass; mutant twiddle_15137 caught by case=kept_boundary (beam 7 metric 56430 for beam 8 metric 55491); 4 min 8 s
 probe1,10a4611,model,,,,,,,,python3 model/twiddle_probe.py -j 8: 39 of 62 one-digit twiddle changes change no report of any case; output in runs/twiddle_probe.txt; 83 s
+ci16,3e855a0,ci,,,,,,,,make ci through .ci/run on a fresh clone with an empty build folder and an empty HOME under env -i: passed in 4821 s; constraint and SDC audit 3760 s; directed cases in the function half; no other run on the machine

@@ -101,9 +101,11 @@ Open:
   11585 and 6270 change no report of any case (runs/twiddle_probe.txt, from
   model/twiddle_probe.py); no RTL mutant or case was built for those 39.
 - CI takes over its aim of 30 minutes: `make ci` passed through .ci/run on a fresh clone
-  of commit 5857e26 (flow20 with its records) with an empty build folder and HOME in
-  3,955 s (65.9 minutes, run ci15), 2,966 s of it in the sign-off command's constraint and
-  SDC audit of the routed layout.
+  of commit 3e855a0 (with the directed cases) with an empty build folder and HOME in
+  4,821 s (80.4 minutes, run ci16), 3,760 s of it in the sign-off command's constraint and
+  SDC audit of the routed layout, against 3,955 s and 2,966 s at commit 5857e26 (run ci15).
+  The directed cases take about 4 minutes of the other half; what lengthened the audit
+  was not traced.
 - No limit misstates the requirements, and signoff/pending lists nothing.
 
 Release 1.2, 1.1 and 1.0 stay buildable from their commits: `git checkout f8afdee` (1.2),
@@ -151,7 +153,10 @@ scan check, the layout sign-off subsets (routing, and constraints, placement, ma
 and slack), equivalence of the final netlist, the scan shift simulation with its
 failing twin, and the spare report and GDS date script on their bad inputs. A subset
 fails on anything that signoff/pending does not list. `make ci` passed through .ci/run
-on a fresh clone of commit 5857e26 (layout flow20 with its records) with an empty build
+on a fresh clone of commit 3e855a0 (with the directed cases) with an empty build folder and
+an empty HOME in 4,821 s (80.4 minutes, run ci16), 3,760 s of it in the sign-off
+command's constraint and SDC audit, with no other run on the machine. On a fresh clone of
+commit 5857e26 (layout flow20 with its records) with an empty build
 folder and an empty HOME in 3,955 s (65.9 minutes, run ci15), 2,966 s of it in the
 sign-off command's constraint and SDC audit, with `make clock-insertion` beside it for its
 first 25 minutes. On a fresh clone of commit be97228 (release 1.2 with its records) it
